@@ -1,0 +1,271 @@
+=====================================
+Giewont-CET Interface Specification
+=====================================
+
+This document specifies what is seen at the ports and registers of
+``giewont_cet``, fully enough to verify the block from its boundary. The
+function behind the ports is given in the Giewont-CET Channel Tracker
+specification.
+
+1. Ports
+========
+
+The ports are listed in the following table by interface. All streams are
+AXI4-Stream on ``clk``. Control is APB on ``pclk``.
+
+=====================  =====  ======  =========================================================
+Port                   Dir    Width   Meaning
+=====================  =====  ======  =========================================================
+clk                    in     1       core clock, 943 ps
+rst_n                  in     1       core reset, synchronous to clk, active low
+pclk                   in     1       APB clock, 8 ns, asynchronous to clk
+presetn                in     1       APB reset, synchronous to pclk, active low
+s_tone_tdata           in     24      tone from the FFT, I in 11:0, Q in 23:12
+s_tone_tvalid          in     1       tone beat valid
+s_tone_tready          out    1       tone beat accepted
+s_tone_tlast           in     1       last beat of a symbol
+s_tone_tuser           in     1       first beat of a packet
+s_reenc_tdata          in     40      four re-encoded points, stream s in 10s + 9 to 10s
+s_reenc_tvalid         in     1       point beat valid
+s_reenc_tready         out    1       point beat accepted
+s_reenc_tlast          in     1       last point of a symbol
+s_reenc_tuser          in     1       first point of a packet
+m_eq_tdata             out    152     corrected tone and channel, section 3.3
+m_eq_tvalid            out    1       output beat valid
+m_eq_tready            in     1       output beat accepted
+m_eq_tlast             out    1       last beat of a symbol
+apb_paddr              in     12      byte address
+apb_psel               in     1       select
+apb_penable            in     1       access phase
+apb_pwrite             in     1       write
+apb_pwdata             in     32      write data
+apb_prdata             out    32      read data
+apb_pready             out    1       transfer complete
+apb_pslverr            out    1       transfer error
+scan_en                in     1       scan shift enable
+scan_in                in     16      scan chain inputs
+scan_out               out    16      scan chain outputs
+=====================  =====  ======  =========================================================
+
+A beat is transferred on a rising edge of ``clk`` at which both ``tvalid``
+and ``tready`` are high. Every ``tready`` and every output of the block comes
+straight from a register.
+
+2. Tone stream
+==============
+
+2.1 Beats
+---------
+
+A symbol is 2,048 beats in the order of the Channel Tracker specification,
+section 2.1: both antennas of bin 0, then of bin 1, and so on to bin 1023.
+``s_tone_tlast`` marks beat 2047, and ``s_tone_tuser`` marks the first beat of
+a packet. A packet is a preamble of N_LTF HE-LTF symbols, data symbols, and a
+midamble of N_LTF HE-LTF symbols after every MIDAMBLE_PERIOD data symbols.
+The block counts beats and symbols itself, so framing follows the count.
+
+2.2 Acceptance
+--------------
+
+The block takes one beat a cycle while it runs. It lowers
+``s_tone_tready`` only for the global hold, a reset, and at the first beat of
+a symbol until that symbol may start:
+
+* a data symbol d + 1 waits until the update of symbol d - 1 has started or
+  been dropped, and until a tone buffer is free;
+* the first HE-LTF symbol of a group waits until every earlier data symbol
+  has been output and no update is in progress.
+
+Within a symbol, gaps in ``s_tone_tvalid`` are allowed anywhere.
+
+2.3 Framing errors
+------------------
+
+A ``s_tone_tlast`` that disagrees with the count sets the sticky status bit
+TONE_FRAME. It changes nothing else. A beat with ``s_tone_tuser`` that is not
+the first beat of a symbol cuts the packet short: the symbol in progress is
+abandoned with no output and no update, the sticky bit TONE_CUT is set, and
+the beat starts a new packet as its first beat. After a core reset, beats are
+accepted and discarded until one carries ``s_tone_tuser``.
+
+3. Output and decoder streams
+=============================
+
+3.1 Re-encoded points
+---------------------
+
+The decoder returns one beat for each data bin of a data symbol, D beats in
+bin order, with ``s_reenc_tlast`` on the last. ``s_reenc_tuser`` marks the
+first point of a packet's first data symbol. The decoder's obligations are:
+
+1. It sends the first point of a symbol only when all of that symbol's points
+   can follow without more output from the block. It may need the output of
+   the next symbol before it starts.
+2. It returns symbols in order, one beat for each data bin of the tone map in
+   force for the packet.
+3. A core reset must also reset the decoder's output side, or the decoder
+   must drop every point it owes for packets that started before the reset.
+   The block cannot tell an old packet's first point from a new one's.
+
+The block discards points in two cases. After a core reset it discards beats
+up to the next one that carries ``s_reenc_tuser``. For each update that is
+dropped ahead of an HE-LTF group (Channel Tracker specification, section 4.2,
+rule 6) it discards the D points of that symbol, counted from the next
+symbol boundary. A ``s_reenc_tlast`` that disagrees with the count, or a
+``s_reenc_tuser`` on any other beat, sets the sticky bit REENC_FRAME and
+changes nothing else.
+
+3.2 Equalizer stream
+--------------------
+
+Each data symbol leaves as 2,048 beats in tone order, with ``m_eq_tlast`` on
+beat 2047. HE-LTF symbols produce no output. ``m_eq_tvalid`` stays high from
+the first beat of a symbol to its last unless a pass waits, so the equalizer
+may hold ``m_eq_tready`` low at any cycle.
+
+3.3 Output beat
+---------------
+
+The fields of ``m_eq_tdata`` are listed in the following table.
+
+============  =========================================
+Bits          Field
+============  =========================================
+11:0          corrected tone X, I
+23:12         corrected tone X, Q
+32s+39:32s+24 channel H of stream s, I (s = 0 to 3)
+32s+55:32s+40 channel H of stream s, Q
+============  =========================================
+
+4. Registers
+============
+
+4.1 Access
+----------
+
+Registers are 32 bits wide at word addresses. An access takes the APB setup
+phase and an access phase in which ``apb_pready`` stays low until the core
+has answered through the synchronizers, which is 4 to 8 ``pclk`` cycles. An
+address that is not in the map completes with ``apb_pslverr`` and no effect.
+A write to a read-only register is ignored without an error. Reserved bits
+read 0.
+
+4.2 Map
+-------
+
+The registers are listed in the following table. RW fields are read back at
+once. Fields marked "packet" are taken into the datapath when a packet's
+preamble starts its despread.
+
+=======  ============  ======  ====================================================  ==============
+Address  Name          Access  Fields                                                Takes effect
+=======  ============  ======  ====================================================  ==============
+0x000    ID            RO      31:0 0x4743_5401                                      
+0x004    CONFIG        RW      1:0 NSS - 1 (3), 3:2 NLTF (2), 15:8 FF_INIT (0xC0),   packet
+                               22:16 PILOT_SEED (0x7F)
+0x008    MODULATION    RW      3s+2:3s MOD_s (0), 3s+18:3s+16 SHIFT_s (0), s = 0-3   packet
+0x00C    MIDAMBLE      RW      5:0 MIDAMBLE_PERIOD (0 = none)                        packet
+0x010    TONE_MAP      RW      9:0 DC_LIMIT (2), 25:16 EDGE_LIMIT (500)              packet
+0x014    PILOT_SIGN    RW      15:0 sign of pilot p, 1 = -1 (0)                      packet
+0x018    ECC_INJECT    RW      1:0 MODE, 13:8 BIT0, 21:16 BIT1 (0)                   next write
+0x01C    STATUS        W1C     sticky bits, section 4.3                              live
+0x020    TRACK         RO      7:0 λ in force, 11:8 last Doppler index               live
+0x024    SYMBOLS       RO      output passes completed                               live
+0x028    UPDATES       RO      update passes completed                               live
+0x02C    DROPS         RO      update passes dropped                                 live
+0x030    ECC_COUNT     RO      single-bit errors corrected                           live
+0x040    PILOT_BIN0    RW      9:0 PILOT_BIN[0], 25:16 PILOT_BIN[1]                  packet
+...      ...           RW      register r holds entries 2r and 2r + 1                packet
+0x05C    PILOT_BIN7    RW      9:0 PILOT_BIN[14], 25:16 PILOT_BIN[15]                packet
+0x060    FF_TABLE0     RW      byte n holds FF_TABLE[n]                              packet
+...      ...           RW      register r holds entries 4r to 4r + 3                 packet
+0x06C    FF_TABLE3     RW      byte n holds FF_TABLE[12 + n]                         packet
+=======  ============  ======  ====================================================  ==============
+
+Reset values are in parentheses. NLTF codes 0, 1, 2 and 3 give N_LTF of 1, 2,
+4 and 4. The pilot bins reset to the HE80 positions 24, 92, 158, 226, 266,
+334, 400, 468, 556, 624, 690, 758, 798, 866, 932 and 1000, in entry order.
+FF_TABLE[i] resets to 16i. The counters wrap at 2^32.
+
+ECC_INJECT MODE 1 flips codeword bit BIT0 of the next tone buffer write, and
+MODE 2 or 3 flips BIT0 and BIT1. The register returns to 0 when the write has
+happened. Bits 0 to 23 of a codeword are the tone, 24 to 31 the tag and 32 to
+38 the check bits. A BIT0 or BIT1 above 38 flips nothing.
+
+4.3 Status bits
+---------------
+
+The sticky bits of STATUS are listed in the following table. Writing 1
+clears a bit. An event in the cycle of the clearing write wins.
+
+====  ==============  ===============================================================
+Bit   Name            Set when
+====  ==============  ===============================================================
+0     PILOT_ZERO      a symbol's pilot sum S or energy E is zero (unity gain used)
+1     GRID_ZERO       a midamble's grid energy W is zero (table entry 0 used)
+2     ECC_SINGLE      a tone buffer read corrected one bit
+3     ECC_DOUBLE      a tone buffer read found a double error
+4     TAG_ERROR       a tone buffer read carried another symbol's tag
+5     TONE_FRAME      ``s_tone_tlast`` disagreed with the beat count
+6     TONE_CUT        ``s_tone_tuser`` arrived inside a symbol
+7     REENC_FRAME     ``s_reenc_tlast`` or ``s_reenc_tuser`` disagreed with the count
+8     UPDATE_DROPPED  an update was dropped ahead of an HE-LTF group
+9     HOLD_LONG       the global hold lasted longer than 2,048 cycles
+====  ==============  ===============================================================
+
+5. Resets
+=========
+
+5.1 Core reset
+--------------
+
+``rst_n`` is registered once at the port. Let edge R0 be the first rising
+edge of ``clk`` that samples it low and R1 the first that samples it high
+again. Then:
+
+* ``s_tone_tready`` and ``s_reenc_tready`` fall at R0, and ``m_eq_tvalid``
+  falls at the edge after R0;
+* the core logic is in reset from the edge after R0 until the edge after R1;
+* both ``tready`` rise no earlier than two edges after R1. No beat is taken
+  while the logic behind a port is in reset;
+* all registers of the ``clk`` domain, the register map included, return to
+  their reset values. The channel banks and the grid memory keep their
+  contents, which no output uses before the next preamble;
+* in-flight passes are abandoned. Tone beats are discarded up to the next
+  ``s_tone_tuser``, and points up to the next ``s_reenc_tuser``.
+
+A core reset is seen by the APB side through a reset-seen level that the core
+raises in reset and holds until the APB side has echoed it, so even a
+one-cycle pulse is seen. An access in flight, or begun while the APB side
+sees that level, completes with ``apb_pslverr`` and no effect. The core
+serves no request while the level is set, and afterwards only once it has
+seen the request low after the level cleared.
+
+5.2 APB reset
+-------------
+
+``presetn`` resets only the APB slave: ``apb_pready`` and ``apb_pslverr``
+return low and a pending request is withdrawn. The core drops a pending
+acknowledge when the request falls. A write interrupted by ``presetn`` may or
+may not take effect, and the order is free. The register map, the
+datapath and the streams are not affected.
+
+6. Conflicts
+============
+
+Where requests can meet on one address or resource, the outcome is listed in
+the following table.
+
+=============================================  ====================================================================
+Case                                           Outcome
+=============================================  ====================================================================
+O, U, D and pilot reads of one channel word    fixed by the ordering rules of the Channel Tracker specification,
+                                               section 4.2; output does not depend on stalls
+Configuration write against a running packet   a write completed on APB before the handshake of the packet's first
+                                               tone beat applies to that packet; one completed 64 or more ``clk``
+                                               cycles after it applies to the next packet; in between the order
+                                               is free
+APB access against a core reset                section 5.1
+STATUS clear against a new event               the event wins, the bit stays set
+ECC_INJECT against a buffer write              the flip applies to the first write after the register write
+=============================================  ====================================================================

@@ -1,0 +1,486 @@
+=====================================
+Giewont-CET Channel Tracker
+=====================================
+
+Giewont-CET tracks the frequency-domain channel of one antenna pair over one
+80 MHz segment of an HE (IEEE 802.11ax) uplink. It estimates the channel of up
+to four spatial streams from the HE-LTF symbols of the preamble and of every
+midamble, corrects each data symbol's common phase and gain from its 16
+pilots, and refines the channel of every data tone from the re-encoded points
+that the LDPC decoder returns. Every tone of a data symbol leaves with its
+corrected value and the channel that goes with it.
+
+The block is one flat level, ``giewont_cet``, on ASAP7 at 1.06 GHz (943 ps at
+SS, 0.63 V, 100 C). It holds about 52,000 standard cells and eight SRAM
+macros. Ports, stream framing, registers and resets are specified in the
+Giewont-CET Interface Specification, which this document does not repeat.
+
+1. Number formats
+=================
+
+1.1 Fields
+----------
+
+The arithmetic fields are listed in the following table. Every complex value
+is a pair of signed two's-complement parts, I and Q, of the width given.
+
+======================  ======  ===============  ===============================
+Quantity                Width   Fraction bits    Unit
+======================  ======  ===============  ===============================
+Tone Y, corrected X     12      0                FFT output LSB
+Channel H               16      4                FFT output LSB
+Pilot gain g            16      14               none (1.0 = 16,384)
+Scaled point x          16      13               constellation RMS
+Error e                 16      4                FFT output LSB
+Forgetting factor λ     8       8 (unsigned)     none
+======================  ======  ===============  ===============================
+
+1.2 Rounding and saturation
+---------------------------
+
+Every narrowing step uses the two operators below, and no other rounding
+takes place.
+
+* ``rnd(v, n)`` divides the integer v by 2^n and rounds to nearest, ties away
+  from zero: ``sign(v) * floor((|v| + 2^(n-1)) / 2^n)`` for n of 1 or more,
+  and v itself for n = 0.
+* ``satW(v)`` clamps v to the signed range of W bits, [-2^(W-1), 2^(W-1) - 1].
+
+A complex operand is rounded and saturated part by part. Intermediate sums are
+exact: the hardware carries every bit up to the stated rounding point.
+
+2. Symbols and tones
+====================
+
+2.1 Tone order
+--------------
+
+A symbol is 2,048 beats, one tone-antenna each. Beat b carries bin
+k = floor(b / 2) and antenna a = b mod 2, so both antennas of a bin are
+adjacent. Bins are in FFT order: bin 0 is DC, bins 1 to 511 are the positive
+frequencies and bins 512 to 1023 the negative ones. The signed frequency of bin
+k is f = k for k < 512 and f = k - 1024 otherwise.
+
+2.2 Tone map
+------------
+
+Each bin is a pilot, a null or a data bin, by the first rule that matches:
+
+1. Pilot, if k equals one of the sixteen programmed pilot bins. A bin named by
+   several entries is one pilot and takes the sign of the lowest entry.
+2. Null, if |f| <= DC_LIMIT or |f| > EDGE_LIMIT (DC and guard tones).
+3. Data otherwise.
+
+With the reset values (DC_LIMIT 2, EDGE_LIMIT 500 and the sixteen HE80 pilot
+positions) a symbol has 980 data bins. The number of data bins, D, is also the
+number of re-encoded points per data symbol.
+
+2.3 Packet structure
+--------------------
+
+A packet starts with the beat that carries ``s_tone_tuser``. Its first N_LTF
+symbols are the preamble's HE-LTF group. Data symbols follow. When
+MIDAMBLE_PERIOD = M is not zero, a midamble group of N_LTF HE-LTF symbols
+follows every M data symbols. The packet ends where the next one starts.
+Data symbols are numbered d = 0, 1, 2 and so on across the whole packet, and
+within their group i = 0, 1, 2 and so on from the HE-LTF group before them.
+
+The configuration of a packet is latched when its preamble's despread starts
+(section 5.2, rule 6). N_LTF is 1, 2 or 4 by the NLTF field. The number of
+active streams is S = min(NSS, N_LTF). Streams at or above S are inactive:
+their channel is zero and they take no update.
+
+3. Processing
+=============
+
+3.1 HE-LTF despread
+-------------------
+
+For every bin k, antenna a and active stream s, the channel is despread from
+the group's symbols Y_0 to Y_(N-1) by the row s of the P matrix:
+
+``H_s(k, a) = sat16((16 / N) * sum over n of P_N[s][n] * Y_n(k, a))``
+
+The factor 16 / N is 16, 8 or 4, so the result is exact before saturation.
+Inactive streams get H = 0. The matrices are those of IEEE 802.11ax for the
+HE-LTF, listed in the following table by rows.
+
+====  ================================================
+N     P_N rows (stream 0 first)
+====  ================================================
+1     (1)
+2     (1, -1), (1, 1)
+4     (1, -1, 1, 1), (1, 1, -1, 1), (1, 1, 1, -1), (-1, 1, 1, 1)
+====  ================================================
+
+Every bin is written, nulls and pilots included, so the first HE-LTF symbol of
+a group removes every earlier update.
+
+3.2 Doppler estimate
+--------------------
+
+The grid bins are k = 16j for j = 0 to 63. When a group's despread ends, each
+grid bin's new channel H_new is compared with the word of the previous group
+H_old, held in the grid memory, over both antennas and all four streams:
+
+``C = sum of (Hnew_I * Hold_I + Hnew_Q * Hold_Q)``
+
+``W = sum of (Hnew_I^2 + Hnew_Q^2 + Hold_I^2 + Hold_Q^2)``
+
+Since 2C <= W, the ratio 2C / W lies in [-1, 1]. The table index is
+
+``idx = 0`` if W = 0 or C <= 0, else ``idx = min(15, floor(32 * C / W))``
+
+and the forgetting factor λ becomes FF_TABLE[idx]. W = 0 also sets the sticky
+status bit GRID_ZERO. The preamble group has no previous group, so it takes
+λ = FF_INIT and computes no ratio. Every group then writes its new grid words
+into the grid memory. The factor applies to every update from the next data
+symbol on.
+
+3.3 Pilot solve
+---------------
+
+Each data symbol d has one complex gain g_a per antenna, solved from its
+pilots. The pilot value of entry p is q_p = +1 or -1, by PILOT_SIGN[p]
+exclusive-or the polarity bit π_d of the symbol. The polarity bits come from a
+seven-bit register s that is set to PILOT_SEED at the start of the packet and
+stepped once for each data symbol. A step computes o = s[6] xor s[3] and then
+s = {s[5:0], o}. π_0 is the first o after the seed, π_1 the second, and so
+on. With the seed 7'h7F this is the pilot polarity sequence of IEEE 802.11,
+with 0 for +1.
+
+The pilot reference is the sum of the streams' channel at the pilot bin,
+``G(k, a) = sum over s of H_s(k, a)`` (18 bits). Pilot bins hold the value of
+the latest HE-LTF group, since updates write data bins only. Over the pilots:
+
+``S_a = sum of q_p * Y(k_p, a) * conj(G(k_p, a))``   (35 bits, complex)
+
+``E_a = sum of |G(k_p, a)|^2``                       (40 bits, unsigned)
+
+If S_a = 0 or E_a = 0, g_a = 1.0 (16,384 + j0) and the sticky status bit
+PILOT_ZERO is set. Otherwise both are normalised to 16 bits:
+
+* k_s = max(0, bits(max(|S_I|, |S_Q|)) - 15), where bits(v) is the length of v
+  in binary (bits(0) = 0), and ``Sn = sat16(rnd(S_a, k_s))``.
+* k_e = max(0, bits(E_a) - 16) and ``En = min(65535, rnd(E_a, k_e))``.
+
+With ``den = Sn_I^2 + Sn_Q^2`` and e = k_e - k_s + 10, the gain is
+
+``g_I = sat16(round(En * Sn_I * 2^e / den))``
+
+``g_Q = sat16(round(-En * Sn_Q * 2^e / den))``
+
+where round() takes the exact quotient to nearest, ties away from zero. This
+is E conj(S) / (16 |S|^2) in the format of the gain, so that Y g lies on the
+scale of the channel. The hardware computes the four quotients (I and Q of
+both antennas) in parallel with radix-2 dividers.
+
+3.4 Tone correction
+-------------------
+
+Every tone of a data symbol, on output and on update, is corrected by its
+antenna's gain:
+
+``X_I = sat12(rnd(Y_I * g_I - Y_Q * g_Q, 14))``
+
+``X_Q = sat12(rnd(Y_I * g_Q + Y_Q * g_I, 14))``
+
+3.5 Output
+----------
+
+The output pass of data symbol d sends 2,048 beats in tone order, every bin
+included. Beat b carries the corrected tone X of bin k and antenna a, and the
+channel H_s(k, a) of all four streams. The channel is the group's despread
+result updated by the group's data symbols 0 to i - 2 in order, where i is
+the symbol's number in its group. The beat's layout is given in the Interface
+Specification, section 3.3.
+
+3.6 Channel update
+------------------
+
+When the decoder returns the points of data symbol d, the channel of every
+data bin k is updated, for each antenna a separately. The point of stream s
+holds an I index in bits 4 to 0 and a Q index in bits 9 to 5. The stream's
+modulation (MOD_s) gives the index bits used on each axis, b_I and b_Q, and a
+normalisation constant K, listed in the following table. Codes 6 and 7 act as
+code 5.
+
+====  ==========  ====  ====  =======
+MOD   Modulation  b_I   b_Q   K
+====  ==========  ====  ====  =======
+0     BPSK        1     0     8192
+1     QPSK        1     1     5793
+2     16-QAM      2     2     2591
+3     64-QAM      3     3     1264
+4     256-QAM     4     4     628
+5     1024-QAM    5     5     314
+====  ==========  ====  ====  =======
+
+K is round(8192 / sqrt(E_avg)) for the constellation's mean energy E_avg of
+1, 2, 10, 42, 170 and 682. The level of an axis index t with b bits is
+``l = 2 (t mod 2^b) - (2^b - 1)``, and l = 0 when b = 0. The scaled point of
+an active stream is ``x_s = l * K`` on each axis (exact), and x_s = 0 for an
+inactive stream.
+
+With X the corrected tone (section 3.4) and H_s the channel before this
+update:
+
+``P = sum over s of H_s * x_s``                    (complex product, 35 bits)
+
+``e = sat16(rnd(X * 2^17 - P, 13))``
+
+and for each active stream, with ω = 256 - λ and the stream's SHIFT_s:
+
+``T_s = e * conj(x_s)``
+
+``H_s = sat16(H_s + rnd(T_s * ω, 21 + SHIFT_s))``
+
+Pilot, null and guard bins are not written. Inactive streams keep their
+value.
+
+4. Passes
+=========
+
+4.1 Pass types
+--------------
+
+Work is organised as passes over the 1,024 bins of a symbol, each moving one
+tone-antenna a cycle. The four passes are listed in the following table.
+
+================  ===========================================  ====================================  =========================================
+Pass              Reads                                        Writes                                Runs when
+================  ===========================================  ====================================  =========================================
+Arrival A(d)      tone stream, channel bank at pilot bins      one tone buffer                       data symbol d arrives
+Despread D        tone stream, channel bank                    channel bank, grid memory             an HE-LTF symbol arrives
+Output O(d)       tone buffer, channel bank                    equalizer stream                      symbol d is complete and solved
+Update U(d)       tone buffer, channel bank, re-encoded points channel bank                          the decoder returns symbol d's points
+================  ===========================================  ====================================  =========================================
+
+The three tone buffers rotate between the roles arriving, awaiting decode and
+being updated. A buffer is freed when its update pass ends or is dropped.
+
+4.2 Ordering rules
+------------------
+
+The output is bit-identical whatever the stalls on the three streams, so the
+order of passes that share a channel word is fixed.
+
+1. O(d) sends the channel as left by U(d - 2), before any write of U(d - 1).
+   O and U have their own bin counters. U(d - 1) processes bin k only after
+   O(d) has read bin k, and O(d + 1) reads bin k only after U(d - 1) has
+   written or skipped it.
+2. O reads the banks on even cycles and U reads and writes them on odd
+   cycles, by a parity bit that the global hold stops. U's write lands a
+   fixed number of bins after its read, not a multiple of four, so it never
+   meets U's own read in one bank. Pilot reads take a free bank on any cycle. No pass waits
+   for a port.
+3. U writes data bins only. Pilot, null and guard bins keep the value of the
+   latest HE-LTF group, so the pilot solve reads stable words.
+4. The first tone of data symbol d + 1 is accepted only once U(d - 1) has
+   started or been dropped. A late decoder therefore holds the FFT before a
+   symbol, never inside a turnaround.
+5. U(d) starts only after O(d + 1) has started and the first point of d is at
+   the input. Until then it has not started and takes no point.
+6. An HE-LTF group starts its despread only after O of every earlier data
+   symbol has finished and no U is in progress. A U that has not started by
+   then is dropped, and its D points are discarded as they arrive. The last
+   one or two updates before a group are dropped in this way, which changes
+   no output, because the group overwrites every bin.
+7. A packet's configuration is latched when its preamble's despread starts,
+   which rule 6 places after every pass of the previous packet. Status and
+   counters are live.
+
+Rule 5 removes a deadlock: an update that started before O(d + 1) would wait
+at its first data bin for a read that rule 6 forbids ahead of a midamble.
+
+4.3 Global hold
+---------------
+
+The equalizer hold is raised when the output skid holds a beat that is not
+taken. The decoder hold is raised when U needs a point and the input skid is
+empty. Both are registered once at their ports. On the next edge the
+registered hold stops every pipeline register, the input registers of all
+eight macros and the lane clock gates. Two-entry skid buffers at the output
+and at both inputs absorb the cycle between the port and the hold, and every
+``tready`` comes from a register. The hold register is duplicated, one copy
+for each region of the floorplan, and the copies are kept through synthesis.
+
+During a hold each macro repeats the previous edge's access as a read, so its
+output keeps the word that the held read register still has to take. The kit's
+models drive X after a cycle without an access, and a read issued on the edge
+before the hold would otherwise be lost. The pending access stays in the
+macro's input registers until release.
+
+A hold that lasts longer than one pass (2,048 cycles) sets the sticky status
+bit HOLD_LONG.
+
+4.4 Turnaround
+--------------
+
+From a symbol's last tone in to its first output beat takes at most 34
+cycles, with the equalizer ready and no earlier output pending. The budget
+below assumes the worst programmed case, a pilot in the last bin.
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+Input skid, register and pilot bank read    4
+Pilot multiply-accumulate drain             3
+Pilot solve (normalise, divide, round)      20
+Output pipeline not hidden behind the solve 4
+Margin                                      3
+==========================================  ======
+
+O(d) issues its first buffer and bank reads before the solve ends, so only
+the correction multiply and the output register follow the solve.
+
+5. Tone buffer
+==============
+
+A tone buffer word is a (39,32) Hsiao SECDED code over the 24-bit tone and an
+8-bit symbol tag (d mod 256). Data bits 0 to 23 hold the tone, 24 to 31 the
+tag, and bits 32 to 38 the check bits. A single-bit error is corrected and
+counted. A double error leaves the data bits as read and sets the sticky
+status bit ECC_DOUBLE. A read whose tag differs from the pass's symbol sets
+TAG_ERROR. The ECC_INJECT register flips one or two chosen codeword bits of
+the next buffer write, so the decoder is tested from the ports.
+
+6. Memories
+===========
+
+The eight macros are the kit's fake SRAMs, each behind a wrapper that
+implements the hold replay of section 4.3. They are listed in the following
+table. Their timing views are typical only, so every figure that rests on
+them is an estimate.
+
+=========================  ================  ==============  =============================================
+Instance                   Macro             Size (um)       Content
+=========================  ================  ==============  =============================================
+u_chan_bank0 to 3          fakeram7_256x256  33.25 x 84.0    channel of bins 4i + b, both antennas
+u_tone_buf0 to 2           fakeram7_2048x39  20.33 x 166.6   one symbol of tones, SECDED
+u_grid_mem                 fakeram7_64x256   33.25 x 46.8    previous group's channel on bins 16j
+=========================  ================  ==============  =============================================
+
+A channel word holds antenna 0 in bits 127 to 0 and antenna 1 in bits 255 to
+128. Within an antenna, stream s occupies bits 32s + 31 to 32s, with I in the
+lower 16 bits.
+
+7. Clocks and modes
+===================
+
+There are two clocks. ``clk`` runs the whole datapath at 943 ps. ``pclk`` runs
+only the APB slave at 8 ns and is asynchronous to ``clk``. Registers live in
+the ``clk`` domain and are reached by a four-phase request and acknowledge
+handshake through two-flop synchronizers, with address and data held stable
+while the request is high.
+
+There are two timing modes. ``func`` is the mission mode. ``shift`` is scan
+shift at 200 MHz (5 ns) on both clock ports, with ``scan_en`` held at 1.
+Sixteen chains are stitched by location after placement. A chain stays inside
+one clock domain or crosses it behind a lockup latch, and no chain ends on a
+synchronizer's first stage. Clock gates are integrated clock gates whose test
+enable is ``scan_en``.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is derived from the first synthesis. With the cell area A and the
+macro area of 22,890 um2, the core area is (A + 22,890) / 0.53, and the die is
+1.6 times as wide as it is high. At A of about 8,300 um2 that gives a core of
+about 307 x 192 um. The long edge is south.
+
+8.2 Macros
+----------
+
+The macros sit on the north and west edges, and the logic fills the southern
+half next to the streams. Every macro keeps orientation R0 or MY, so its M4
+pins face a channel or the logic, and every macro origin lies on the 0.048 um
+M4 track grid.
+
+1. The three tone buffers stand on the west edge, as near flush north as the
+   track grid allows. The first is MY and the second R0, so their pins share
+   one channel. The third is MY, back to back with the second, and faces east.
+2. The four channel banks stand along the north edge in two pairs, MY then
+   R0, so each pair's pins share a channel of about 14 um that opens south
+   towards the lanes. A channel of at least 6 um separates the third tone
+   buffer from the first bank, because the buffer's pins face it.
+3. The grid memory stands on the east edge below the APB corner, pins west.
+4. The lanes sit in the middle, under the bank channels. The output stage sits
+   south-east by the equalizer pins, the tone input south-west under the
+   buffers, and the re-encoded input between them. The APB registers sit in
+   the north-east corner by the APB pins.
+
+8.3 Pins
+--------
+
+All three streams are on the south edge in the neighbours' order: tones west,
+re-encoded points in the middle, the equalizer east. Within each stream the I
+and Q bits are interleaved (I0, Q0, I1, Q1 and so on) in stream order. APB is
+on the north edge. Clocks, resets and scan are on the west edge.
+
+8.4 Power
+---------
+
+Signals route on M1 to M7. The power grid has followpin rails on M1 and M2,
+horizontal straps on M8 and vertical straps on M9, and via stacks from M9 to
+M2 and to the macros' M4 pins. M8 runs parallel to the rails, so rows join
+the grid only under M9. Every channel that holds rows therefore gets its own
+VDD and VSS M9 pair on its centre line. Power enters from bumps on a 50 um
+pitch for each rail, modelled as feed points on the M9 straps under each 16 um
+pad. Static drop must stay within 2% for each rail with the macros at 4, 2 and
+1.5 mW each.
+
+8.5 Clock
+---------
+
+The clock enters on the west edge, and a trunk with a non-default rule takes
+it to a root at the centre of the logic. The SRAM clock pins hang on the
+register tree. The skew target is 40 ps, and registers on port paths lie
+within 5% of the period of the mean arrival.
+
+9. Timing budget
+================
+
+The register-to-register budget at SS is derived in the following table.
+Every register is a scan flop (SDFHx1, LVT).
+
+=============================================  =====
+Item                                           ps
+=============================================  =====
+Period                                         943
+Setup uncertainty                              -30
+Clock to Q and setup of SDFHx1 (LVT)           -97
+Skew                                           -40
+5% derate on the unshared clock path           -15
+5% late derate on the data path                -36
+Logic and wires                                725
+=============================================  =====
+
+Synthesis aims at 640 ps of logic, so that placement wires have about 80 ps,
+and the wide multipliers get one more stage where needed. Flops and clock
+buffers are LVT, and repair may use SLVT up to 28% of cells. An SRAM read
+(218 ps, 240 with the 10% derate of a typical-only view) is registered next to
+the macro. Tone inputs have 943 - 380 - 30 = 533 ps, less derates, to a
+register at the pin, and re-encoded inputs 443 ps. Outputs leave straight from
+registers at the pins. The hold register's fan-out reaches the lane clock
+gates, whose clock arrives earlier than the flops', and is the path to watch
+first.
+
+10. Measured figures
+====================
+
+The workload run of the testbench prints the figures below, which the
+sign-off limits bound.
+
+=========================  =====================================================================
+Figure                     Definition
+=========================  =====================================================================
+lanes                      LANES, the number of stream lanes
+symbol_cycles              mean length in cycles of an output pass, first beat to last plus one,
+                           in a run without stalls
+turnaround_cycles          largest turnaround seen (section 4.4)
+stall_cycles               length of the stall run in cycles
+=========================  =====================================================================
