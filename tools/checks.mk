@@ -1,0 +1,105 @@
+# ============================================================================
+# checks.mk  Scan, reset, SLVT and bump checks of the design
+# ============================================================================
+
+FLOW_BUILD   ?= $(BUILD)/flow
+FLOW_HOME    ?= /opt/orfs/flow
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_ENV    = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+
+PLACED_NETLIST := $(FLOW_BUILD)/3_3_place.v
+PLACED_DEF     := $(FLOW_BUILD)/3_3_place.def
+CHAIN_REPORT   := $(FLOW_BUILD)/scan_chains.rpt
+POWER_SOURCES  := signoff/power_sources.toml
+
+# Each check passes alone; its -fails twin runs it on a broken input from
+# tests/cases/ and passes only if the check fails there for that reason.
+.PHONY: checks checks-fail
+checks: check-scan check-reset check-slvt power-sources
+checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-bumps-fails
+
+# Expects the check to fail and its log to hold the pattern.
+EXPECT_FAIL = if ($(1)) > $(2) 2>&1; then cat $(2); echo "$(3) passed a broken input"; false; \
+    else grep -E "$(4)" $(2); echo "$(3) fails on it, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit models only its RVT cells; the LVT and SLVT ones share their
+# function and differ only in name.
+CELL_MODELS := $(CHECKS_BUILD)/cells.v
+KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+$(CELL_MODELS): tools/checks.mk
+	@mkdir -p $(@D)
+	for vt in L SL; do \
+	    for file in $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file || exit 1; \
+	    done; \
+	done > $@.part && mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the placed netlist
+# ----------------------------------------------------------------------------
+
+SCAN_SHIFT = THREADS=$(THREADS) tools/scan_shift.sh $(1) $(CHAIN_REPORT) $(CELL_MODELS) $(2)
+
+.PHONY: check-scan check-scan-fails
+check-scan: $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
+	$(call SCAN_SHIFT,$(PLACED_NETLIST),$(CHECKS_BUILD)/scan)
+
+check-scan-fails: $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
+	python3 tests/cases/broken_scan_link.py $(PLACED_NETLIST) $(CHAIN_REPORT) $(CHECKS_BUILD)/broken_link.v
+	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(CHECKS_BUILD)/broken_link.v,$(CHECKS_BUILD)/scan_broken), \
+	    $(CHECKS_BUILD)/scan_broken.log,scan shift,^ +7 .*FAIL)
+
+# ----------------------------------------------------------------------------
+# Known control outputs after reset, four-state RTL simulation
+# ----------------------------------------------------------------------------
+
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_X    = THREADS=$(THREADS) tools/reset_xcheck.sh $(1) $(CELL_MODELS) $(2)
+UNRESET    := $(CHECKS_BUILD)/unreset_eq_valid
+
+.PHONY: check-reset check-reset-fails
+check-reset: $(RTL_FILES) $(CELL_MODELS)
+	$(call RESET_X,.,$(CHECKS_BUILD)/reset)
+
+check-reset-fails: $(RTL_FILES) $(CELL_MODELS)
+	rm -rf $(UNRESET) && mkdir -p $(UNRESET)
+	cp -r rtl $(UNRESET)/rtl
+	patch -s -p1 -d $(UNRESET) < tests/cases/unreset_eq_valid.patch
+	@$(call EXPECT_FAIL,$(call RESET_X,$(UNRESET),$(UNRESET)/work), \
+	    $(UNRESET).log,reset X check,m_eq_tvalid +[1-9])
+
+# ----------------------------------------------------------------------------
+# Layout scripts: SLVT share and bump feed points
+# ----------------------------------------------------------------------------
+
+LAYOUT_CHECK = $(CHECKS_ENV) CHECK_DEF=$(2) $(4) openroad -exit -no_init $(1) > $(3) 2>&1; \
+    status=$$?; grep -E "^(PASS|FAIL|NOTE|\[ERROR|Error)" $(3); exit $$status
+
+.PHONY: check-slvt check-slvt-fails
+check-slvt: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call LAYOUT_CHECK,scripts/check_slvt.tcl,$(PLACED_DEF),$(CHECKS_BUILD)/slvt.log)
+
+check-slvt-fails: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(CHECKS_BUILD)
+	python3 tests/cases/slvt_heavy.py $(PLACED_DEF) $(CHECKS_BUILD)/slvt_heavy.def
+	@$(call EXPECT_FAIL,$(call LAYOUT_CHECK,scripts/check_slvt.tcl,$(CHECKS_BUILD)/slvt_heavy.def,$(CHECKS_BUILD)/slvt_heavy.log), \
+	    $(CHECKS_BUILD)/slvt_heavy.out,SLVT check,^FAIL)
+
+# The feed points are written only when every pad has one.
+.PHONY: power-sources check-bumps-fails
+power-sources: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call LAYOUT_CHECK,scripts/power_sources.tcl,$(PLACED_DEF),$(CHECKS_BUILD)/power_sources.log, \
+	    SOURCES_FILE=$(POWER_SOURCES))
+
+check-bumps-fails: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(CHECKS_BUILD)
+	python3 tests/cases/strap_gap.py $(PLACED_DEF) $(CHECKS_BUILD)/strap_gap.def
+	@$(call EXPECT_FAIL,$(call LAYOUT_CHECK,scripts/power_sources.tcl,$(CHECKS_BUILD)/strap_gap.def,$(CHECKS_BUILD)/strap_gap.log, \
+	    SOURCES_FILE=$(CHECKS_BUILD)/strap_gap.toml),$(CHECKS_BUILD)/strap_gap.out,bump model,^FAIL .*no M9 strap)

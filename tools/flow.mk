@@ -1,0 +1,128 @@
+# ============================================================================
+# flow.mk  Synthesis, layout, equivalence and early sign-off recipes
+# ============================================================================
+
+FLOW_BUILD ?= $(BUILD)/flow
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_HOME  ?= /opt/orfs/flow
+LAYPNR     := laypnr --no-guess
+LAYOUT_ENV := TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+
+export FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
+SYNTH_DIR     := $(FLOW_BUILD)/synth
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(TOP) $@ $(SYNTH_DIR) constraints/func.sdc $(THREADS) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages, one database each
+# ----------------------------------------------------------------------------
+
+# Each entry is database:script:previous database.
+LAYOUT_STAGES := \
+    2_1_floorplan:floorplan:synth \
+    2_2_pins:pins:2_1_floorplan \
+    2_3_taps:taps:2_2_pins \
+    2_4_pdn:pdn:2_3_taps \
+    2_5_scan_swap:scan_swap:2_4_pdn \
+    3_1_global_place:global_place:2_5_scan_swap \
+    3_2_scan_stitch:scan_stitch:3_1_global_place \
+    3_3_place:place:3_2_scan_stitch
+
+stage_name     = $(word 1,$(subst :, ,$(1)))
+stage_script   = $(word 2,$(subst :, ,$(1)))
+stage_previous = $(word 3,$(subst :, ,$(1)))
+stage_input    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(FLOW_BUILD)/$(1).odb)
+
+define layout_stage
+$(FLOW_BUILD)/$(call stage_name,$(1)).odb: flow/$(call stage_script,$(1)).tcl flow/flow.tcl tools/stage.tcl \
+        constraints/func.sdc $(call stage_input,$(call stage_previous,$(1)))
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(LAYOUT_ENV) LAYOUT_STAGE=$(call stage_script,$(1)) $(LAYPNR) -exit tools/stage.tcl \
+	    > $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log 2>&1 \
+	    || (tail -30 $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log; false)
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: floorplan place
+floorplan: $(FLOW_BUILD)/2_5_scan_swap.odb
+place: $(FLOW_BUILD)/3_3_place.odb
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the build's real folder with its inputs in in/.
+EQUIV_NETLIST ?= $(FLOW_BUILD)/3_3_place.v
+EQUIV_DIR     := $(FLOW_BUILD)/equiv
+SYNTH_LIBS     = $(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" tools/eqcheck.yaml | tr -d "',")
+
+.PHONY: equiv
+equiv: $(FLOW_BUILD)/3_3_place.odb $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --threads $(THREADS) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 tools/remove_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config $(CURDIR)/tools/eqcheck.yaml > run.log 2>&1 \
+	    || (tail -20 run.log; false)
+	@tail -3 $(EQUIV_DIR)/run.log
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+CHECK_ENV := $(LAYOUT_ENV)
+
+CHECK_FLOORPLAN = $(CHECK_ENV) CHECK_STAGE=$(1) CHECK_DEF=$(2) \
+    openroad -exit -no_init scripts/check_floorplan.tcl > $(3) 2>&1; \
+    status=$$?; grep -v "^\[INFO" $(3); exit $$status
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_BUILD)/2_4_pdn.odb $(FLOW_BUILD)/3_3_place.odb
+	$(call CHECK_FLOORPLAN,floorplan,$(FLOW_BUILD)/2_4_pdn.def,$(FLOW_BUILD)/check_floorplan.log)
+	$(call CHECK_FLOORPLAN,placed,$(FLOW_BUILD)/3_3_place.def,$(FLOW_BUILD)/check_placed.log)
+
+# The check must fail on a layout with one macro turned.
+.PHONY: check-floorplan-fails
+check-floorplan-fails: $(FLOW_BUILD)/3_3_place.odb
+	sed -f tests/cases/rotated_macro.sed $(FLOW_BUILD)/3_3_place.def > $(FLOW_BUILD)/rotated_macro.def
+	! cmp -s $(FLOW_BUILD)/3_3_place.def $(FLOW_BUILD)/rotated_macro.def
+	if ($(call CHECK_FLOORPLAN,placed,$(FLOW_BUILD)/rotated_macro.def,$(FLOW_BUILD)/check_rotated.log)) \
+	    > /dev/null; then echo "check_floorplan passed a turned macro"; false; \
+	    else grep "^FAIL" $(FLOW_BUILD)/check_rotated.log; echo "check_floorplan fails on it, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Early sign-off and the CI flow
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+.PHONY: signoff-early
+signoff-early: $(FLOW_BUILD)/3_3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_place.def --out $(BUILD)/signoff_early
+
+# Synthesis through placement, the proof of the placed netlist, the early
+# sign-off of its constraints and taps, and the floorplan and scan targets.
+.PHONY: ci-flow
+ci-flow:
+	@start=$$(date +%s); \
+	for target in place equiv signoff-early check-floorplan; do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$target || exit 1; \
+	    echo "ci-flow: $$target took $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
