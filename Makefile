@@ -1,0 +1,27 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets for giewont_cet
+# ============================================================================
+
+TOP     := giewont_cet
+BUILD   := build
+THREADS ?= 4
+
+.PHONY: all
+all: place
+
+include tools/flow.mk
+include tools/sim.mk
+include tools/checks.mk
+
+# ============================================================================
+# Sign-off and CI
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_CHECKS      := lock,design,bench
+
+.PHONY: bench ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_bench
+
+ci: bench ci-flow

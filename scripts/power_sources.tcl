@@ -1,0 +1,146 @@
+# ============================================================================
+# power_sources.tcl  Bump feed points on the M9 straps
+# ============================================================================
+# CHECK_DEF names the layout and SOURCES_FILE the TOML written from it.
+
+source flow/flow.tcl
+
+foreach file $lef_files {
+    read_lef $file
+}
+if {![file exists $::env(CHECK_DEF)]} {
+    puts "FAIL  no layout $::env(CHECK_DEF)"
+    exit 1
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { expr {double($value) / $::dbu} }
+
+# Bump array in um, from the Power section of the specification
+set bump_pitch  50.0
+set pad_size    16.0
+set point_step  2.0
+set strap_layer M9
+
+# ----------------------------------------------------------------------------
+# Bump sites
+# ----------------------------------------------------------------------------
+
+# Each rail has its own 50 um square grid. The VSS grid sits half a pitch
+# off the VDD grid in x and y, so the two form a checkerboard on a 25 um
+# grid. The array is centred on the die with a VDD bump at the centre, and
+# keeps only pads that lie wholly on the die.
+set die        [$block getDieArea]
+set die_left   [um [$die xMin]]
+set die_bottom [um [$die yMin]]
+set die_right  [um [$die xMax]]
+set die_top    [um [$die yMax]]
+set centre_x   [expr {($die_left + $die_right) / 2}]
+set centre_y   [expr {($die_bottom + $die_top) / 2}]
+set site_pitch [expr {$bump_pitch / 2}]
+set half_pad   [expr {$pad_size / 2}]
+set columns    [expr {int(floor(($die_right - $centre_x - $half_pad) / $site_pitch))}]
+set rows       [expr {int(floor(($die_top - $centre_y - $half_pad) / $site_pitch))}]
+
+set pads {}
+for {set i -$columns} {$i <= $columns} {incr i} {
+    for {set j -$rows} {$j <= $rows} {incr j} {
+        if {($i + $j) % 2 != 0} continue
+        set net [expr {$i % 2 == 0 ? "VDD" : "VSS"}]
+        lappend pads [list $net [expr {$centre_x + $i * $site_pitch}] [expr {$centre_y + $j * $site_pitch}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------------
+
+proc straps_of {net_name} {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::strap_layer} {
+                lappend straps [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
+            }
+        }
+    }
+    return $straps
+}
+
+# A strap under a pad gets points on its centre line, 2 um apart, over the
+# length that the pad covers.
+set straps  [dict create VDD [straps_of VDD] VSS [straps_of VSS]]
+set points  [dict create VDD {} VSS {}]
+set missing 0
+foreach pad $pads {
+    lassign $pad net x y
+    set pad_left   [expr {$x - $half_pad}]
+    set pad_right  [expr {$x + $half_pad}]
+    set pad_bottom [expr {$y - $half_pad}]
+    set pad_top    [expr {$y + $half_pad}]
+    set count 0
+    foreach strap [dict get $straps $net] {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 >= $pad_right || $x1 <= $pad_left || $y0 >= $pad_top || $y1 <= $pad_bottom} continue
+        set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+        if {$vertical} {
+            set line  [expr {($x0 + $x1) / 2}]
+            set start [expr {max($y0, $pad_bottom)}]
+            set end   [expr {min($y1, $pad_top)}]
+        } else {
+            set line  [expr {($y0 + $y1) / 2}]
+            set start [expr {max($x0, $pad_left)}]
+            set end   [expr {min($x1, $pad_right)}]
+        }
+        set steps [expr {max(1, int(ceil(($end - $start) / $point_step)))}]
+        for {set k 0} {$k <= $steps} {incr k} {
+            set along [expr {$start + $k * ($end - $start) / $steps}]
+            if {$vertical} {
+                dict lappend points $net [list $line $along]
+            } else {
+                dict lappend points $net [list $along $line]
+            }
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts [format "FAIL  %s pad at (%.3f, %.3f) covers no %s strap of its net" $net $x $y $strap_layer]
+        incr missing
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict and sources
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    set count [llength [lmap pad $pads { if {[lindex $pad 0] eq $net} { set pad } else continue }]]
+    puts [format "NOTE  %s: %d pads, %d feed points" $net $count [llength [dict get $points $net]]]
+}
+if {[llength $pads] == 0 || $missing > 0} {
+    puts "FAIL  $missing of [llength $pads] pads without a feed point"
+    exit 1
+}
+
+set toml [open $::env(SOURCES_FILE) w]
+puts $toml "# Generated by scripts/power_sources.tcl (make power-sources) from [file tail $::env(CHECK_DEF)]; do not edit."
+puts $toml "# [llength $pads] bumps of 16 um on a 50 um pitch a rail, fed on the M9 straps under each pad"
+puts $toml ""
+puts $toml "\[power\]"
+foreach net {VDD VSS} {
+    set entries [lmap point [dict get $points $net] {
+        format {["%s", %.3f, %.3f]} $strap_layer {*}$point
+    }]
+    puts $toml "sources.$net = \["
+    puts $toml "    [join $entries ",\n    "],"
+    puts $toml "\]"
+}
+close $toml
+puts "PASS  [llength $pads] pads, each with feed points on its M9 straps; sources in $::env(SOURCES_FILE)"
