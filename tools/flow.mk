@@ -20,10 +20,13 @@ SYNTH_DIR     := $(FLOW_BUILD)/synth
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+# gatesyn ties the test enable of the clock gates it infers low, so each is
+# moved to scan_en before the layout, or scan shift would stop their clocks.
+$(SYNTH_NETLIST): tools/synth.tcl tools/gate_test_enable.py constraints/func.sdc design.json $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(TOP) $@ $(SYNTH_DIR) constraints/func.sdc $(THREADS) $(RTL_FILES) \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR)/gatesyn.v $(SYNTH_DIR) constraints/func.sdc $(THREADS) \
+	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	python3 tools/gate_test_enable.py $(SYNTH_DIR)/gatesyn.v $@ scan_en
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------

@@ -29,9 +29,11 @@ read_liberty $lib_dir/fakeram7_256x256.lib \
              $lib_dir/fakeram7_64x256.lib
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and the flow swaps them to
-# SDFHx1. Scan flops and clock gates come only from the flow and the RTL, and
-# SLVT only from the layout's repair, which uses it sparingly.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_ASAP7_75t_SL}
+# SDFHx1. Scan flops come only from the flow, clock gates only from the RTL
+# and the gating below, and SLVT only from the layout's repair, which uses it
+# sparingly.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICGx2* ICGx3* ICGx4*
+              ICGx5* ICGx6* ICGx8* *_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -47,6 +49,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Enables, the global hold above all, become clock gates instead of
+# multiplexers. The gates come with their test enable tied low, which the
+# flow's recipe moves to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------
@@ -54,7 +61,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # ----------------------------------------------------------------------------
 
 # High effort halved the placed TNS against the default, for a minute more.
+# The hints over the stages lead the equivalence check through the gating.
 synthesize -effort high -stages $out_dir/stages
+write_hints $out_dir/stages
 
 report_results             > $out_dir/results.rpt
 report_cell_usage          > $out_dir/cells.rpt
