@@ -8,6 +8,7 @@
     "rtl/tone_buf_ram.sv",
     "rtl/grid_ram.sv",
     "rtl/hold_ctrl.sv",
+    "rtl/apb_slave.sv",
     "rtl/apb_regs.sv",
     "rtl/tone_in.sv",
     "rtl/reenc_in.sv",
@@ -27,11 +28,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "giewont_cet_tb",
     "files": [
@@ -39,18 +58,36 @@
       "tb/models/fakeram7_2048x39.sv",
       "tb/models/fakeram7_64x256.sv",
       "model/cet_model_pkg.sv",
+      "tb/giewont_cet_tb_pkg.sv",
       "tb/giewont_cet_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cet_model_pkg.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_2048x39", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_2048x39",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
