@@ -154,8 +154,8 @@ read 0.
 -------
 
 The registers are listed in the following table. RW fields are read back at
-once. Fields marked "packet" are taken into the datapath when a packet's
-preamble starts its despread.
+once. Fields marked "packet" are sampled at the handshake of a packet's first
+tone beat and take effect when its preamble starts its despread.
 
 =======  ============  ======  ====================================================  ==============
 Address  Name          Access  Fields                                                Takes effect

@@ -286,9 +286,10 @@ order of passes that share a channel word is fixed.
    then is dropped, and its D points are discarded as they arrive. The last
    one or two updates before a group are dropped in this way, which changes
    no output, because the group overwrites every bin.
-7. A packet's configuration is latched when its preamble's despread starts,
-   which rule 6 places after every pass of the previous packet. Status and
-   counters are live.
+7. A packet's configuration is the register contents at the handshake of
+   its first tone beat. It takes effect when the packet's preamble starts its
+   despread, which rule 6 places after every pass of the previous packet.
+   Status and counters are live.
 
 Rule 5 removes a deadlock: an update that started before O(d + 1) would wait
 at its first data bin for a read that rule 6 forbids ahead of a midamble.
@@ -387,10 +388,11 @@ enable is ``scan_en``.
 8.1 Outline
 -----------
 
-The outline is derived from the first synthesis. With the cell area A and the
-macro area of 22,890 um2, the core area is (A + 22,890) / 0.53, and the die is
-1.6 times as wide as it is high. At A of about 8,300 um2 that gives a core of
-about 307 x 192 um. The long edge is south.
+The outline is derived from the synthesis. With the cell area A and the macro
+area of 22,890 um2, the core area is (A + 22,890) / 0.53, and the die is 1.6
+times as wide as it is high. The plan's A of about 8,300 um2 gave a core of
+about 307 x 192 um. The first synthesis (run P1) gave A = 11,339 um2 and a
+core of 321.4 x 200.9 um. The long edge is south.
 
 8.2 Macros
 ----------
@@ -425,10 +427,12 @@ on the north edge. Clocks, resets and scan are on the west edge.
 ---------
 
 Signals route on M1 to M7. The power grid has followpin rails on M1 and M2,
-horizontal straps on M8 and vertical straps on M9, and via stacks from M9 to
-M2 and to the macros' M4 pins. M8 runs parallel to the rails, so rows join
-the grid only under M9. Every channel that holds rows therefore gets its own
-VDD and VSS M9 pair on its centre line. Power enters from bumps on a 50 um
+vertical straps on M9 over the whole core, horizontal straps on M8 over the
+macros, and via stacks from M9 to M2 and to the macros' M4 pins. M8 runs
+parallel to the rails, so rows join the grid only under M9, and an M8 strap
+over rows would block the stacks of the other net. M8 therefore stays over
+the macros. Every channel that holds rows gets its own VDD and VSS M9 pair on
+its centre line. Power enters from bumps on a 50 um
 pitch for each rail, modelled as feed points on the M9 straps under each 16 um
 pad. Static drop must stay within 2% for each rail with the macros at 4, 2 and
 1.5 mW each.
