@@ -330,7 +330,10 @@ module apb_regs
           read_value[25:16] = config_live.pilot_bin[{access_index[2:0], 1'b1}];
         end
         if (access_index[4:2] == GROUP_FF_TABLE) begin
-          read_value = config_live.ff_table[{access_index[1:0], 2'b00} +: 4];
+          read_value[7:0]   = config_live.ff_table[{access_index[1:0], 2'b00}];
+          read_value[15:8]  = config_live.ff_table[{access_index[1:0], 2'b01}];
+          read_value[23:16] = config_live.ff_table[{access_index[1:0], 2'b10}];
+          read_value[31:24] = config_live.ff_table[{access_index[1:0], 2'b11}];
         end
       end
     endcase
@@ -382,7 +385,10 @@ module apb_regs
             config_live.pilot_bin[{access_index[2:0], 1'b1}] <= access_data[25:16];
           end
           if (access_index[4:2] == GROUP_FF_TABLE) begin
-            config_live.ff_table[{access_index[1:0], 2'b00} +: 4] <= access_data;
+            config_live.ff_table[{access_index[1:0], 2'b00}] <= access_data[7:0];
+            config_live.ff_table[{access_index[1:0], 2'b01}] <= access_data[15:8];
+            config_live.ff_table[{access_index[1:0], 2'b10}] <= access_data[23:16];
+            config_live.ff_table[{access_index[1:0], 2'b11}] <= access_data[31:24];
           end
         end
       endcase
