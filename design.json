@@ -65,7 +65,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=resets",
+      "+test=config",
+      "+test=decoder",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1814 @@
+// ============================================================================
+// giewont_cet_tb.sv  Self-checking top-level testbench of giewont_cet
+// ============================================================================
+
+module giewont_cet_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cet_model_pkg::*;
+  import giewont_cet_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+
+  logic [23:0]  s_tone_tdata;
+  logic         s_tone_tvalid;
+  logic         s_tone_tready;
+  logic         s_tone_tlast;
+  logic         s_tone_tuser;
+
+  logic [39:0]  s_reenc_tdata;
+  logic         s_reenc_tvalid;
+  logic         s_reenc_tready;
+  logic         s_reenc_tlast;
+  logic         s_reenc_tuser;
+
+  logic [151:0] m_eq_tdata;
+  logic         m_eq_tvalid;
+  logic         m_eq_tready;
+  logic         m_eq_tlast;
+
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  giewont_cet dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .s_tone_tdata   (s_tone_tdata),
+    .s_tone_tvalid  (s_tone_tvalid),
+    .s_tone_tready  (s_tone_tready),
+    .s_tone_tlast   (s_tone_tlast),
+    .s_tone_tuser   (s_tone_tuser),
+    .s_reenc_tdata  (s_reenc_tdata),
+    .s_reenc_tvalid (s_reenc_tvalid),
+    .s_reenc_tready (s_reenc_tready),
+    .s_reenc_tlast  (s_reenc_tlast),
+    .s_reenc_tuser  (s_reenc_tuser),
+    .m_eq_tdata     (m_eq_tdata),
+    .m_eq_tvalid    (m_eq_tvalid),
+    .m_eq_tready    (m_eq_tready),
+    .m_eq_tlast     (m_eq_tlast),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  localparam int TURNAROUND_LIMIT = 34;
+  localparam int STALL_RUN_LIMIT  = 50000;
+  localparam int PROGRESS_LIMIT   = 40000;
+
+  string     test_name;
+  int        seed;
+  longint    cycle_limit;
+  int        errors;
+  tb_random  stimulus_rng;
+  tb_random  stall_rng;
+  tb_random  decoder_rng;
+  tb_random  test_rng;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  initial begin
+    period_ns = 0.943;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns  = period_ns - clk_high_ns;
+    clk = 1'b0;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // APB clock starts at an odd offset, so its edges sweep against clk
+  initial begin
+    pclk = 1'b0;
+    #(3.217);
+    forever #(4.0) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Shared state
+  // ==========================================================================
+
+  typedef struct {
+    int     g;
+    int     pkt;
+    int     d;
+    longint delay;
+    int     threshold;
+  } symbol_ref_t;
+
+  longint       cycle;
+
+  // Packets and the tone driver
+  cet_packet    packets[int];
+  int           next_packet_id;
+  int           tone_queue[$];
+  int           pending_starts;
+  longint       last_start_cycle;
+  bit           tone_busy;
+  bit           tone_abort;
+  bit           tone_junk;
+  int           tone_gap_permille;
+  int           tone_gap_max;
+  int           tone_meta_id;
+  int           tone_meta_index;
+  int           last_driven_packet;
+
+  // Scoreboard
+  symbol_ref_t  score_queue[$];
+  int           score_beat;
+  int           next_g;
+  longint       last_tone_cycle[int];
+  longint       first_tone_cycle[int];
+  bit           output_idle[int];
+  longint       out_first_cycle[int];
+  longint       out_done_cycle[int];
+  int           out_beats[int];
+  bit           first_valid_seen[int];
+  int           mismatches;
+  longint       beats_checked;
+  longint       symbols_checked;
+  longint       symbols_since_reset;
+  longint       pass_cycles_sum;
+  longint       pass_count;
+  int           pass_max;
+  int           turnaround_max;
+  int           turnaround_count;
+  int           turnaround_packet_max[int];
+  logic [31:0]  signature;
+
+  // Decoder
+  symbol_ref_t  owed_queue[$];
+  bit           decoder_flush;
+  bit           decoder_junk;
+  bit           decoder_in_symbol;
+  int           point_gap_permille;
+  int           point_gap_max;
+  longint       point_gap_last;
+  bit           late_tlast_pending;
+  longint       last_point_cycle;
+
+  // Equalizer sink
+  localparam int SINK_READY      = 0;
+  localparam int SINK_RANDOM     = 1;
+  localparam int SINK_WAIT_VALID = 2;
+  int           sink_mode;
+  int           sink_stall_permille;
+  int           sink_stall_max;
+  int           sink_burst;
+  longint       sink_stop_from;
+  longint       sink_stop_until;
+  bit           sink_valid_seen;
+
+  // Core reset tracking
+  bit           reset_pending;
+  longint       reset_r0;
+  longint       reset_r1;
+  bit           rst_n_sampled;
+  bit           init_done;
+  longint       last_reset_cycle;
+  realtime      reset_r0_time;
+
+  // Expected sticky status and counts
+  logic [9:0]   status_must;
+  bit           data_since_group;
+  int           groups_after_data;
+  int           cuts_since_reset;
+
+  // Register image as written
+  logic [31:0]  shadow[32];
+
+  // APB
+  bit           apb_busy;
+  bit           apb_reset_active;
+  realtime      apb_complete_time;
+  int           apb_cycles_min;
+  int           apb_cycles_max;
+  longint       apb_accesses;
+  bit           presetn_sampled;
+
+  // Progress
+  longint       last_progress;
+
+  // TRACK checks, one a group while its first data symbol is output
+  typedef struct {
+    int pkt;
+    int group;
+  } track_ref_t;
+  track_ref_t   track_queue[$];
+  bit           track_watch;
+  int           tracks_checked;
+
+  // Event trace
+  bit           trace_events;
+  bit           trace_eq_active;
+  bit           trace_points_active;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("[%0t] ERROR cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Monitor and scoreboard
+  // ==========================================================================
+
+  function automatic string beat_text(logic [151:0] beat);
+    string text;
+    text = $sformatf("X=(%0d,%0d)", $signed(beat[11:0]), $signed(beat[23:12]));
+    for (int s = 0; s < 4; s++)
+      text = {text, $sformatf(" H%0d=(%0d,%0d)", s, $signed(beat[32 * s + 24 +: 16]), $signed(beat[32 * s + 40 +: 16]))};
+    return text;
+  endfunction
+
+  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [151:0] beat);
+    logic [31:0] c = crc;
+    for (int i = 0; i < 152; i++) begin
+      logic top = c[31] ^ beat[i];
+      c = {c[30:0], 1'b0};
+      if (top) c = c ^ 32'h04C1_1DB7;
+    end
+    return c;
+  endfunction
+
+  // Residual of the corrected tone against the channel times the point, which
+  // shows that the stimulus keeps the tracking meaningful
+  real          residual_energy;
+  real          tone_energy;
+
+  function automatic void residual_step(cet_packet p, int d, int beat, logic [151:0] data);
+    longint xi;
+    longint xq;
+    longint pi = 0;
+    longint pq = 0;
+    real    ei;
+    real    eq;
+    for (int s = 0; s < 4; s++) begin
+      longint hi = $signed(data[32 * s + 24 +: 16]);
+      longint hq = $signed(data[32 * s + 40 +: 16]);
+      p.scaled_point(d, beat / 2, s, xi, xq);
+      pi += hi * xi - hq * xq;
+      pq += hi * xq + hq * xi;
+    end
+    ei = real'($signed(data[11:0])) - real'(pi) / 131072.0;
+    eq = real'($signed(data[23:12])) - real'(pq) / 131072.0;
+    residual_energy += ei * ei + eq * eq;
+    tone_energy     += real'($signed(data[11:0])) ** 2 + real'($signed(data[23:12])) ** 2;
+  endfunction
+
+  logic         eq_valid_q;
+  logic         eq_ready_q;
+  logic [151:0] eq_data_q;
+  logic         eq_last_q;
+
+  // The bench drives every input at the falling edge of its clock, so no input
+  // changes at a rising edge. Outputs come from registers and are sampled at
+  // the falling edge as well, so nothing depends on the order in which a
+  // simulator runs the bench and the design at the rising edge.
+  logic         tone_ready_s;
+  logic         reenc_ready_s;
+  logic         eq_valid_s;
+  logic [151:0] eq_data_s;
+  logic         eq_last_s;
+
+  always @(negedge clk) begin
+    tone_ready_s  = s_tone_tready;
+    reenc_ready_s = s_reenc_tready;
+    eq_valid_s    = m_eq_tvalid;
+    eq_data_s     = m_eq_tdata;
+    eq_last_s     = m_eq_tlast;
+  end
+
+  // Runs at every rising edge, numbered by cycle
+  always @(posedge clk) begin : monitor
+    bit           tone_zone;
+    bit           eq_zone;
+    int           g;
+    int           pkt;
+    int           turnaround;
+    int           idx;
+    int           length;
+    int           i;
+    int           sym;
+    int           b;
+    symbol_ref_t  r;
+    cet_packet    p;
+    logic [151:0] expected_beat;
+
+    // R0 samples rst_n low first and R1 samples it high again
+    if (!rst_n && rst_n_sampled) begin
+      reset_r0      = cycle;
+      reset_r1      = -1;
+      reset_r0_time = $realtime;
+    end
+    if (rst_n && !rst_n_sampled) reset_r1 = cycle;
+    rst_n_sampled = rst_n;
+    tone_zone = cycle >= reset_r0 + 1 && (reset_r1 < 0 || cycle <= reset_r1 + 2);
+    eq_zone   = cycle >= reset_r0 + 2 && (reset_r1 < 0 || cycle <= reset_r1 + 2);
+    if (reset_r1 >= 0 && cycle == reset_r1 + 2) init_done = 1;
+
+    // No beat is taken while the logic behind a port is in reset
+    if (tone_zone && tone_ready_s === 1'b1)
+      fail("s_tone_tready high while the core is in reset");
+    if (tone_zone && reenc_ready_s === 1'b1)
+      fail("s_reenc_tready high while the core is in reset");
+    if (eq_zone && eq_valid_s === 1'b1)
+      fail("m_eq_tvalid high while the core is in reset");
+    if (cycle == reset_r0 + 2) begin
+      score_queue.delete();
+      score_beat = 0;
+    end
+
+    // Outputs are known once reset has acted
+    if (init_done) begin
+      if ($isunknown({tone_ready_s, reenc_ready_s, eq_valid_s}))
+        fail("unknown value on a ready or valid output");
+      if (eq_valid_s === 1'b1 && $isunknown({eq_data_s, eq_last_s}))
+        fail("unknown value on m_eq_tdata or m_eq_tlast while valid");
+    end
+
+    // Output held while not ready
+    if (init_done && !eq_zone && eq_valid_q === 1'b1 && eq_ready_q !== 1'b1) begin
+      if (eq_valid_s !== 1'b1)
+        fail("m_eq_tvalid fell before the beat was taken");
+      else if (eq_data_s !== eq_data_q || eq_last_s !== eq_last_q)
+        fail("m_eq_tdata or m_eq_tlast changed while not ready");
+    end
+    eq_valid_q = eq_valid_s;
+    eq_ready_q = m_eq_tready;
+    eq_data_q  = eq_data_s;
+    eq_last_q  = eq_last_s;
+
+    // Turnaround counts edges from the last tone handshake to the first edge sampling m_eq_tvalid high
+    if (eq_valid_s === 1'b1 && score_queue.size() > 0 && score_beat == 0
+        && !first_valid_seen.exists(score_queue[0].g)) begin
+      g          = score_queue[0].g;
+      turnaround = int'(cycle - last_tone_cycle[g]);
+      first_valid_seen[g] = 1;
+      if (output_idle[g] && point_gap_last < first_tone_cycle[g]) begin
+        pkt = score_queue[0].pkt;
+        turnaround_count++;
+        if (turnaround > turnaround_max) turnaround_max = turnaround;
+        if (!turnaround_packet_max.exists(pkt) || turnaround > turnaround_packet_max[pkt])
+          turnaround_packet_max[pkt] = turnaround;
+        if (turnaround > TURNAROUND_LIMIT)
+          fail($sformatf("turnaround of data symbol %0d (packet %0d) is %0d cycles, limit %0d",
+                         score_queue[0].d, pkt, turnaround, TURNAROUND_LIMIT));
+      end
+    end
+
+    // Output beats
+    if (eq_valid_s === 1'b1 && m_eq_tready === 1'b1) begin
+      last_progress = cycle;
+      if (score_queue.size() == 0)
+        fail("m_eq beat with no data symbol due");
+      else begin
+        r   = score_queue[0];
+        p   = packets[r.pkt];
+        idx = r.d * 2048 + score_beat;
+        if (idx >= p.expected.size()) begin
+          fail($sformatf("model gave no beat %0d for packet %0d", idx, r.pkt));
+          expected_beat = '0;
+        end else
+          expected_beat = p.expected[idx];
+        if (eq_data_s !== expected_beat) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("packet %0d data symbol %0d beat %0d (bin %0d antenna %0d):\n    seen     %s\n    expected %s",
+                           r.pkt, r.d, score_beat, score_beat / 2, score_beat % 2,
+                           beat_text(eq_data_s), beat_text(expected_beat)));
+          else
+            errors++;
+        end
+        if (eq_last_s !== (score_beat == 2047))
+          fail($sformatf("m_eq_tlast is %b on beat %0d of packet %0d data symbol %0d",
+                         eq_last_s, score_beat, r.pkt, r.d));
+        if (p.kinds[score_beat / 2] == 2 && r.d * p.d_bins + p.slot[score_beat / 2] < p.points.size())
+          residual_step(p, r.d, score_beat, eq_data_s);
+        signature = crc_step(signature, eq_data_s);
+        beats_checked++;
+        if (score_beat == 0) begin
+          out_first_cycle[r.g] = cycle;
+          if (track_watch && (p.period == 0 ? r.d == 0 : r.d % p.period == 0))
+            track_queue.push_back('{r.pkt, p.period == 0 ? 0 : r.d / p.period});
+        end
+        score_beat++;
+        out_beats[r.g] = score_beat;
+        if (score_beat == 2048) begin
+          length = int'(cycle - out_first_cycle[r.g]) + 1;
+          out_done_cycle[r.g] = cycle;
+          pass_cycles_sum += length;
+          pass_count++;
+          if (length > pass_max) pass_max = length;
+          symbols_checked++;
+          symbols_since_reset++;
+          void'(score_queue.pop_front());
+          score_beat = 0;
+        end
+      end
+    end
+
+    // Tone beats
+    if (s_tone_tvalid === 1'b1 && tone_ready_s === 1'b1) begin
+      last_progress = cycle;
+      if (tone_meta_id >= 0) begin
+        p   = packets[tone_meta_id];
+        i   = tone_meta_index;
+        sym = i / 2048;
+        b   = i % 2048;
+        if (i == 0) begin
+          pending_starts--;
+          last_start_cycle = cycle;
+          p.started        = 1;
+          p.start_cycle    = cycle;
+          if (last_driven_packet >= 0 && !reset_pending
+              && packets[last_driven_packet].tones.size() % 2048 != 0
+              && packets[last_driven_packet].start_cycle > last_reset_cycle) begin
+            status_must[STATUS_TONE_CUT] = 1'b1;
+            cuts_since_reset++;
+          end
+          if (p.tone_fault.num() > 0) status_must[STATUS_TONE_FRAME] = 1'b1;
+          if (p.pilot_zero) status_must[STATUS_PILOT_ZERO] = 1'b1;
+          if (p.grid_zero) status_must[STATUS_GRID_ZERO] = 1'b1;
+          last_driven_packet = p.id;
+        end
+        if (b == 0 && sym < p.symbol_data.size()) begin
+          p.symbol_first_cycle[sym] = cycle;
+          if (p.symbol_data[sym] == 0 && p.symbol_index[sym] == 0 && data_since_group && !reset_pending) begin
+            status_must[STATUS_UPDATE_DROPPED] = 1'b1;
+            groups_after_data++;
+            data_since_group = 0;
+          end
+        end
+        if (b == 2047 && sym < p.n_complete && p.symbol_data[sym] == 1 && !reset_pending) begin
+          g = next_g;
+          next_g++;
+          r.g         = g;
+          r.pkt       = p.id;
+          r.d         = p.symbol_index[sym];
+          r.delay     = decoder_rng.range(p.decoder_delay_min, p.decoder_delay_max);
+          r.threshold = decoder_rng.range(1, 1500);
+          last_tone_cycle[g]  = cycle;
+          first_tone_cycle[g] = p.symbol_first_cycle[sym];
+          output_idle[g]      = score_queue.size() == 0;
+          score_queue.push_back(r);
+          owed_queue.push_back(r);
+          data_since_group = 1;
+        end
+      end
+    end
+
+    if (s_reenc_tvalid === 1'b1 && reenc_ready_s === 1'b1) begin
+      last_progress = cycle;
+      last_point_cycle = cycle;
+    end
+
+    // Event trace for debugging
+    if (trace_events) begin
+      if (s_tone_tvalid === 1'b1 && tone_ready_s === 1'b1 && tone_meta_id >= 0
+          && (tone_meta_index % 2048 == 0 || tone_meta_index % 2048 == 2047))
+        note($sformatf("trace: tone beat %0d of packet %0d (symbol %0d)", tone_meta_index % 2048, tone_meta_id, tone_meta_index / 2048));
+      if (s_tone_tvalid === 1'b1 && s_tone_tuser === 1'b1 && tone_ready_s === 1'b1)
+        note($sformatf("trace: tuser beat taken"));
+      if (eq_valid_s === 1'b1 && m_eq_tready === 1'b1 && (eq_last_s === 1'b1 || !trace_eq_active)) begin
+        note($sformatf("trace: output %s", eq_last_s ? "last beat" : "first beat"));
+      end
+      if (eq_valid_s === 1'b1 && m_eq_tready === 1'b1) trace_eq_active = !(eq_last_s === 1'b1);
+      if (s_reenc_tvalid === 1'b1 && reenc_ready_s === 1'b1 && (s_reenc_tlast === 1'b1 || s_reenc_tuser === 1'b1 || !trace_points_active))
+        note($sformatf("trace: point taken, tlast %b tuser %b", s_reenc_tlast, s_reenc_tuser));
+      if (s_reenc_tvalid === 1'b1 && reenc_ready_s === 1'b1) trace_points_active = !(s_reenc_tlast === 1'b1);
+    end
+
+    cycle = cycle + 1;
+  end
+
+
+  // ==========================================================================
+  // Tone driver
+  // ==========================================================================
+
+  // Presents one beat from the next falling edge until a rising edge takes it
+  task automatic tone_beat(logic [23:0] data, logic last, logic user, int id, int index, output bit taken);
+    taken = 0;
+    forever begin
+      @(negedge clk);
+      if (id >= 0 && tone_abort) break;
+      if (id < 0 && !tone_junk) break;
+      s_tone_tdata    = data;
+      s_tone_tlast    = last;
+      s_tone_tuser    = user;
+      s_tone_tvalid   = 1'b1;
+      tone_meta_id    = id;
+      tone_meta_index = index;
+      if (s_tone_tready === 1'b1) begin
+        taken = 1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic drive_packet(int id);
+    cet_packet p = packets[id];
+    bit        taken;
+    tone_busy = 1;
+    for (int i = 0; i < p.tones.size(); i++) begin
+      int   sym  = i / 2048;
+      int   b    = i % 2048;
+      logic last = b == 2047;
+      if (tone_abort) break;
+      if (tone_gap_permille > 0 && i > 0 && stall_rng.chance(tone_gap_permille)) begin
+        repeat (stall_rng.range(1, tone_gap_max)) begin
+          @(negedge clk);
+          s_tone_tvalid = 1'b0;
+        end
+        if (tone_abort) break;
+      end
+      if (p.tone_fault.exists(sym)) begin
+        if (p.tone_fault[sym] == TLAST_EARLY) last = b == 1900;
+        if (p.tone_fault[sym] == TLAST_LATE)  last = 1'b0;
+      end
+      if (b == 0 && p.tone_fault.exists(sym - 1) && p.tone_fault[sym - 1] == TLAST_LATE) last = 1'b1;
+      tone_beat(p.tones[i], last, i == 0, id, i, taken);
+      if (!taken) break;
+    end
+
+    // The last beat is taken at the coming rising edge
+    @(posedge clk);
+    tone_busy = 0;
+  endtask
+
+  task automatic tone_driver();
+    forever begin
+      if (tone_junk) begin
+        bit taken;
+        tone_beat(24'(stall_rng.next()), 1'b0, 1'b0, -1, 0, taken);
+      end else if (tone_queue.size() > 0 && !tone_abort) begin
+        drive_packet(tone_queue.pop_front());
+      end else begin
+        @(negedge clk);
+        s_tone_tvalid = 1'b0;
+        tone_meta_id  = -1;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Decoder model
+  // ==========================================================================
+
+  function automatic bit owed_released(symbol_ref_t r);
+    cet_packet p = packets[r.pkt];
+    case (p.decoder_mode)
+      DECODER_EARLY:     return 1;
+      DECODER_ONE_LATE:  return out_done_cycle.exists(r.g + 1) && cycle >= out_done_cycle[r.g + 1] + r.delay;
+      DECODER_LOOKAHEAD: return out_beats.exists(r.g + 1) && out_beats[r.g + 1] >= r.threshold;
+      default:           return out_done_cycle.exists(r.g) && cycle >= out_done_cycle[r.g] + r.delay;
+    endcase
+  endfunction
+
+  // The next symbol owed will be sent without more output from the block
+  function automatic bit owed_pending();
+    symbol_ref_t r;
+    if (owed_queue.size() == 0) return 0;
+    r = owed_queue[0];
+    case (packets[r.pkt].decoder_mode)
+      DECODER_EARLY:     return 1;
+      DECODER_ONE_LATE:  return out_done_cycle.exists(r.g + 1);
+      DECODER_LOOKAHEAD: return out_done_cycle.exists(r.g + 1);
+      default:           return out_done_cycle.exists(r.g);
+    endcase
+  endfunction
+
+  task automatic point_beat(logic [39:0] data, logic last, logic user, bit junk, output bit taken);
+    taken = 0;
+    forever begin
+      @(negedge clk);
+      if (!junk && decoder_flush) break;
+      if (junk && !decoder_junk) break;
+      s_reenc_tdata  = data;
+      s_reenc_tlast  = last;
+      s_reenc_tuser  = user;
+      s_reenc_tvalid = 1'b1;
+      if (s_reenc_tready === 1'b1) begin
+        taken = 1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic send_points(symbol_ref_t r);
+    cet_packet p     = packets[r.pkt];
+    int        fault = p.point_fault.exists(r.d) ? p.point_fault[r.d] : 0;
+    int        count = p.d_bins;
+    bit        taken;
+    if (fault != 0) status_must[STATUS_REENC_FRAME] = 1'b1;
+    for (int m = 0; m < count; m++) begin
+      logic last = m == count - 1;
+      logic user = m == 0 && r.d == 0;
+      if (decoder_flush) break;
+      if (point_gap_permille > 0 && m > 0 && stall_rng.chance(point_gap_permille)) begin
+        int gap = stall_rng.range(1, point_gap_max);
+        repeat (gap) begin
+          @(negedge clk);
+          s_reenc_tvalid = 1'b0;
+          point_gap_last = cycle;
+        end
+        if (decoder_flush) break;
+      end
+      if (fault == TLAST_EARLY) last = m == count - 3;
+      if (fault == TLAST_LATE)  last = 1'b0;
+      if (fault == TUSER_STRAY && m == 5) user = 1'b1;
+      if (m == 0 && late_tlast_pending) begin
+        last = 1'b1;
+        late_tlast_pending = 0;
+      end
+      point_beat(p.points[r.d * count + m], last, user, 0, taken);
+      if (!taken) break;
+      decoder_in_symbol = 1;
+    end
+    if (fault == TLAST_LATE) late_tlast_pending = 1;
+    decoder_in_symbol = 0;
+  endtask
+
+  task automatic decoder();
+    forever begin
+      if (decoder_flush) begin
+        owed_queue.delete();
+        late_tlast_pending = 0;
+        if (decoder_junk) begin
+          bit taken;
+          point_beat(40'({stall_rng.next(), stall_rng.next()}), 1'b0, 1'b0, 1, taken);
+        end else begin
+          @(negedge clk);
+          s_reenc_tvalid = 1'b0;
+        end
+      end else if (owed_queue.size() > 0 && owed_released(owed_queue[0])) begin
+        send_points(owed_queue.pop_front());
+      end else begin
+        @(negedge clk);
+        s_reenc_tvalid = 1'b0;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Equalizer sink
+  // ==========================================================================
+
+  always @(negedge clk) begin : sink
+    logic ready;
+    case (sink_mode)
+      SINK_RANDOM: begin
+        if (sink_burst > 0) begin
+          sink_burst--;
+          ready = 1'b0;
+        end else if (stall_rng.chance(sink_stall_permille)) begin
+          sink_burst = stall_rng.range(0, sink_stall_max - 1);
+          ready = 1'b0;
+        end else
+          ready = 1'b1;
+      end
+      SINK_WAIT_VALID: ready = sink_valid_seen;
+      default:         ready = 1'b1;
+    endcase
+    if (cycle >= sink_stop_from && cycle < sink_stop_until) ready = 1'b0;
+    sink_valid_seen = m_eq_tvalid === 1'b1;
+    m_eq_tready     = ready;
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // Called at a falling edge of pclk: the setup phase is sampled at the next
+  // rising edge. The access completes at the rising edge whose apb_pready,
+  // seen at the falling edge before it, is high; psel falls after that edge.
+  task automatic apb_access_now(bit write, logic [11:0] addr, logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit error, output bit done);
+    int edges = 1;
+    while (apb_busy) @(negedge pclk);
+    apb_busy    = 1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    rdata = '0;
+    error = 0;
+    done  = 0;
+    @(negedge pclk);
+    if (!apb_reset_active) begin
+      apb_penable = 1'b1;
+      forever begin
+        edges++;
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr === 1'b1;
+          done  = 1;
+          apb_complete_time = $realtime + 4.0;
+          if ($isunknown(apb_pslverr) || (!write && !error && $isunknown(apb_prdata)))
+            fail($sformatf("unknown apb_pslverr or apb_prdata at address %h", addr));
+          break;
+        end
+        if (edges > 64) begin
+          fail($sformatf("APB access to %h never completed", addr));
+          break;
+        end
+        @(negedge pclk);
+        if (apb_reset_active) break;
+      end
+    end
+    if (done) @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 0;
+    if (done) begin
+      last_progress = cycle;
+      apb_accesses++;
+      if (!error && edges < apb_cycles_min) apb_cycles_min = edges;
+      if (!error && edges > apb_cycles_max) apb_cycles_max = edges;
+      if (!error && edges > 9)
+        fail($sformatf("access to %h took %0d pclk cycles, more than setup and eight", addr, edges));
+    end
+  endtask
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit done);
+    while (apb_busy) @(negedge pclk);
+    @(negedge pclk);
+    apb_access_now(write, addr, wdata, rdata, error, done);
+  endtask
+
+  // apb_pready and apb_pslverr return low on the edge after presetn is sampled low
+  always @(posedge pclk) presetn_sampled = presetn;
+
+  always @(negedge pclk) begin
+    if (!presetn_sampled && init_done) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+        fail("apb_pready or apb_pslverr not low during APB reset");
+    end
+    if (presetn_sampled && init_done && $isunknown({apb_pready, apb_pslverr}))
+      fail("unknown value on apb_pready or apb_pslverr");
+  end
+
+  // ==========================================================================
+  // Register access helpers
+  // ==========================================================================
+
+  function automatic bit packet_register(int word);
+    return (word >= 1 && word <= 5) || (word >= 16 && word <= 27);
+  endfunction
+
+  // Keeps configuration writes out of the window after a packet's first tone
+  task automatic wait_config_window();
+    while (pending_starts > 0 || (last_start_cycle >= 0 && cycle < last_start_cycle + 80))
+      @(posedge clk);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    bit done;
+    apb_access(1'b0, addr, '0, data, error, done);
+    if (!done || error) fail($sformatf("read of %h failed (done %0d, pslverr %0d)", addr, done, error));
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    bit          done;
+    int          word = addr >> 2;
+    if (packet_register(word)) wait_config_window();
+    apb_access(1'b1, addr, data, unused, error, done);
+    if (!done || error) fail($sformatf("write of %h to %h failed (done %0d, pslverr %0d)", data, addr, done, error));
+    else if (word < 32 && reg_access(word) == REG_RW) shadow[word] = data & reg_mask(word);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+  endtask
+
+  // After a core reset the APB side answers pslverr until it has echoed the reset
+  task automatic wait_apb_ready();
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    for (int tries = 0; tries < 40; tries++) begin
+      apb_access(1'b0, ADDR_ID, '0, data, error, done);
+      if (done && !error) begin
+        if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
+        return;
+      end
+    end
+    fail("APB never answered without pslverr after a core reset");
+  endtask
+
+  task automatic write_config(model_config_t c, bit all);
+    logic [31:0] image[32];
+    image = shadow;
+    regs_from_config(c, image);
+    for (int n = 0; n < CONFIG_WORDS; n++) begin
+      int word = config_word(n);
+      if (all || image[word] != shadow[word]) reg_write(12'(word * 4), image[word]);
+    end
+  endtask
+
+  task automatic check_registers(string what);
+    for (int word = 1; word < 28; word++)
+      if (packet_register(word)) reg_expect(12'(word * 4), shadow[word], what);
+  endtask
+
+  task automatic check_status(string what);
+    logic [31:0] status;
+    logic [9:0]  must = status_must;
+    reg_read(ADDR_STATUS, status);
+    if ((status[9:0] & must) != must)
+      fail($sformatf("%s: STATUS %h lacks bits %h", what, status, must & ~status[9:0]));
+    if ((status[9:0] & ~must) != 0)
+      fail($sformatf("%s: STATUS %h has unexpected bits %h", what, status, status[9:0] & ~must));
+    if (status[31:10] != 0) fail($sformatf("%s: STATUS reserved bits set: %h", what, status));
+  endtask
+
+  task automatic clear_status();
+    reg_write(ADDR_STATUS, 32'h3FF);
+    status_must = '0;
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] symbols;
+    logic [31:0] updates;
+    logic [31:0] drops;
+    reg_read(ADDR_SYMBOLS, symbols);
+    reg_read(ADDR_UPDATES, updates);
+    reg_read(ADDR_DROPS, drops);
+    if (symbols != 32'(symbols_since_reset))
+      fail($sformatf("%s: SYMBOLS %0d, expected %0d", what, symbols, symbols_since_reset));
+    if (longint'(updates) + longint'(drops) > longint'(symbols)
+        || longint'(updates) + longint'(drops) + 2 < longint'(symbols))
+      fail($sformatf("%s: UPDATES %0d + DROPS %0d do not account for %0d symbols", what, updates, drops, symbols));
+    if (drops < groups_after_data || drops > 2 * groups_after_data + cuts_since_reset)
+      fail($sformatf("%s: DROPS %0d for %0d groups after data", what, drops, groups_after_data));
+  endtask
+
+  // The preamble computes no ratio, so only a midamble's index is checked
+  task automatic check_track(cet_packet p, int group);
+    logic [31:0] track;
+    if (group >= p.lambda_log.size()) return;
+    reg_read(ADDR_TRACK, track);
+    tracks_checked++;
+    if (track[7:0] != 8'(p.lambda_log[group]))
+      fail($sformatf("packet %0d group %0d: TRACK lambda %0d, expected %0d", p.id, group, track[7:0], p.lambda_log[group]));
+    if (group > 0 && track[11:8] != 4'(p.index_log[group]))
+      fail($sformatf("packet %0d group %0d: TRACK index %0d, expected %0d", p.id, group, track[11:8], p.index_log[group]));
+    if (track[31:12] != 0) fail($sformatf("packet %0d: TRACK reserved bits set: %h", p.id, track));
+  endtask
+
+  task automatic track_watcher();
+    track_ref_t t;
+    forever begin
+      @(posedge clk);
+      if (track_queue.size() > 0) begin
+        t = track_queue.pop_front();
+        check_track(packets[t.pkt], t.group);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Packets
+  // ==========================================================================
+
+  function automatic cet_packet new_packet();
+    model_config_t c;
+    cet_packet     p;
+    c = config_from_regs(shadow);
+    p = new(next_packet_id, c);
+    p.doppler     = 0.04 * test_rng.uniform();
+    p.fade        = test_rng.chance(600) ? 0.85 : 0.0;
+    packets[next_packet_id] = p;
+    next_packet_id++;
+    return p;
+  endfunction
+
+  task automatic queue_packet(cet_packet p);
+    string indices = "";
+    p.predict();
+    for (int i = 1; i < p.index_log.size(); i++) indices = {indices, $sformatf(" %0d", p.index_log[i])};
+    note($sformatf("packet %0d: %0d HE-LTF, %0d streams, period %0d, %0d data bins, %0d data symbols, modulation %0d %0d %0d %0d, midamble index%s",
+                   p.id, p.n_ltf, p.n_streams, p.period, p.d_bins, p.n_data,
+                   p.cfg.modulation[0], p.cfg.modulation[1], p.cfg.modulation[2], p.cfg.modulation[3],
+                   indices.len() > 0 ? indices : " none"));
+    if (p.expected.size() != p.n_data * 2048)
+      fail($sformatf("model gave %0d beats for %0d data symbols", p.expected.size(), p.n_data));
+    pending_starts++;
+    tone_queue.push_back(p.id);
+  endtask
+
+  function automatic model_config_t random_config(int nss_minus1, int nltf, int period);
+    model_config_t c;
+    c = config_from_regs(shadow);
+    c.nss_minus1      = nss_minus1;
+    c.nltf            = nltf;
+    c.midamble_period = period;
+    c.ff_init         = test_rng.range(0, 255);
+    c.pilot_seed      = test_rng.range(1, 127);
+    c.pilot_sign      = test_rng.range(0, 65535);
+    for (int s = 0; s < 4; s++) begin
+      c.modulation[s] = test_rng.chance(250) ? 0 : test_rng.range(0, 7);
+      c.shift[s]      = test_rng.range(0, 7);
+    end
+    for (int i = 0; i < 16; i++) c.ff_table[i] = test_rng.range(0, 255);
+    if (test_rng.chance(500))
+      for (int i = 0; i < 16; i++) c.pilot_bin[i] = test_rng.range(1, 1023);
+    return c;
+  endfunction
+
+  task automatic wait_outputs();
+    while (tone_queue.size() > 0 || tone_busy || pending_starts > 0 || score_queue.size() > 0)
+      @(posedge clk);
+  endtask
+
+  // Waits for every output, then for the decoder to stall on points that
+  // wait for output or sit in the input skid
+  task automatic wait_quiet();
+    wait_outputs();
+    repeat (64) @(posedge clk);
+    while (owed_pending() || (decoder_in_symbol && cycle - last_point_cycle < 300)) @(posedge clk);
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Waits until the given packet has had its first tone taken
+  task automatic wait_started(cet_packet p);
+    while (!p.started) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic reset_bench_state();
+    for (int word = 0; word < 32; word++) shadow[word] = reg_reset(word);
+    status_must         = '0;
+    data_since_group    = 0;
+    groups_after_data   = 0;
+    cuts_since_reset    = 0;
+    symbols_since_reset = 0;
+    last_start_cycle    = -1;
+    last_reset_cycle    = cycle;
+  endtask
+
+  // Core reset of the given length in cycles. Junk beats are offered on both
+  // inputs throughout and for a while after, and must never be taken in reset.
+  task automatic core_reset(int length, int junk_after);
+    @(negedge clk);
+    reset_pending = 1;
+    tone_abort    = 1;
+    tone_junk     = 1;
+    decoder_flush = 1;
+    decoder_junk  = 1;
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    tone_queue.delete();
+    pending_starts = 0;
+    reset_bench_state();
+    reset_pending = 0;
+    tone_abort    = 0;
+    repeat (junk_after) @(negedge clk);
+    tone_junk     = 0;
+    decoder_junk  = 0;
+    decoder_flush = 0;
+    @(negedge clk);
+  endtask
+
+  // APB reset of the given length in pclk cycles, from a falling edge of pclk
+  task automatic apb_reset_pulse(int length);
+    presetn = 1'b0;
+    apb_reset_active = 1;
+    repeat (length) @(negedge pclk);
+    presetn = 1'b1;
+    apb_reset_active = 0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  function automatic model_config_t workload_config();
+    model_config_t c;
+    c = config_from_regs(shadow);
+    c.nss_minus1      = 3;
+    c.nltf            = 2;
+    c.midamble_period = 3;
+    c.modulation[0]   = 5;
+    c.modulation[1]   = 4;
+    c.modulation[2]   = 0;
+    c.modulation[3]   = 1;
+    c.shift[0]        = 0;
+    c.shift[1]        = 1;
+    c.shift[2]        = 2;
+    c.shift[3]        = 0;
+    c.pilot_sign      = 16'h5A3C;
+    return c;
+  endfunction
+
+  task automatic test_workload();
+    cet_packet     p;
+    model_config_t c;
+    c = workload_config();
+    write_config(c, 0);
+    p = new_packet();
+    p.doppler     = 0.004;
+    p.fade        = 0.0;
+    p.build(6, stimulus_rng);
+    queue_packet(p);
+    wait_quiet();
+    check_status("workload");
+    check_counters("workload");
+  endtask
+
+  task automatic test_stalls();
+    cet_packet     p;
+    model_config_t c;
+    tone_gap_permille   = 20;
+    tone_gap_max        = 12;
+    point_gap_permille  = 15;
+    point_gap_max       = 10;
+    sink_mode           = SINK_RANDOM;
+    sink_stall_permille = 30;
+    sink_stall_max      = 12;
+    c = workload_config();
+    write_config(c, 0);
+    p = new_packet();
+    p.doppler     = 0.004;
+    p.fade        = 0.0;
+    p.build(6, stimulus_rng);
+    queue_packet(p);
+    wait_quiet();
+    check_status("stalls");
+    check_counters("stalls");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic check_after_core_reset(string what);
+    for (int word = 0; word < 28; word++) begin
+      if (reg_access(word) == REG_RW || word == 0 || word == 7 || (word >= 9 && word <= 12))
+        reg_expect(12'(word * 4), reg_reset(word), what);
+    end
+  endtask
+
+  // The first access after a reset ends with pslverr and no effect, or succeeds with effect
+  task automatic first_access_after_core_reset(string what);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    apb_access(1'b1, ADDR_MIDAMBLE, 32'h15, data, error, done);
+    if (!done) fail({what, ": first access after the core reset never completed"});
+    wait_apb_ready();
+    reg_read(ADDR_MIDAMBLE, data);
+    if (error && data != 0)
+      fail($sformatf("%s: write ended with pslverr but took effect (MIDAMBLE %h)", what, data));
+    if (!error && data != 32'h15)
+      fail($sformatf("%s: write ended without error but took no effect (MIDAMBLE %h)", what, data));
+    note($sformatf("%s: first access after reset %s", what, error ? "ended with pslverr" : "succeeded"));
+    reg_write(ADDR_MIDAMBLE, 0);
+  endtask
+
+  task automatic resets_packet(int nss_minus1, int nltf, int data, int period, output cet_packet p);
+    model_config_t c;
+    c = random_config(nss_minus1, nltf, period);
+    write_config(c, 0);
+    p = new_packet();
+    p.build(data, stimulus_rng);
+    queue_packet(p);
+  endtask
+
+  // One-cycle core reset at a swept offset from an APB write
+  task automatic reset_sweep_point(real offset);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    realtime     finish;
+    realtime     r0;
+    @(negedge pclk);
+    fork
+      begin
+        if (offset < 0.0) #(-offset);
+        @(negedge pclk);
+        apb_access_now(1'b1, ADDR_MIDAMBLE, 32'h2A, data, error, done);
+        finish = apb_complete_time;
+      end
+      begin
+        if (offset > 0.0) #(offset);
+        core_reset(1, 0);
+      end
+    join
+    r0 = reset_r0_time;
+    wait_apb_ready();
+    reg_read(ADDR_MIDAMBLE, data);
+    if (!done)
+      fail($sformatf("sweep %0.2f ns: access never completed", offset));
+    else if (error && data != 0)
+      fail($sformatf("sweep %0.2f ns: pslverr with effect (MIDAMBLE %h)", offset, data));
+    else if (!error && data != 32'h2A && finish > r0 + 3.0 * 8.0 + 2.0 * period_ns)
+      fail($sformatf("sweep %0.2f ns: access completed without error %0.1f ns after the reset but took no effect",
+                     offset, finish - r0));
+    else if (!error && data != 32'h2A && finish > r0)
+      note($sformatf("sweep %0.2f ns: completed %0.1f ns after R0 without error and without effect", offset, finish - r0));
+    note($sformatf("sweep %0.2f ns: write %s, MIDAMBLE %h, completed %0.1f ns from R0",
+                   offset, error ? "pslverr" : "okay", data, finish - r0));
+    reg_write(ADDR_MIDAMBLE, 0);
+  endtask
+
+  task automatic test_resets();
+    cet_packet   p;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit          error;
+    bit          done;
+    logic [31:0] cut_data;
+    bit          cut_error;
+    bit          cut_done;
+
+    // Long core reset in mid-traffic, during an output pass
+    resets_packet(1, 1, 4, 0, p);
+    while (symbols_checked < 2) @(posedge clk);
+    wait_cycles(300);
+    fork
+      core_reset(20, 40);
+      begin
+        @(posedge rst_n);
+        first_access_after_core_reset("long core reset");
+      end
+    join
+    check_after_core_reset("after long core reset");
+    check_status("after long core reset");
+    check_counters("after long core reset");
+
+    // Packet after the reset, with a one-cycle reset in its update passes
+    resets_packet(0, 0, 5, 0, p);
+    while (symbols_checked < 4) @(posedge clk);
+    wait_cycles(test_rng.range(100, 1500));
+    fork
+      core_reset(1, 25);
+      begin
+        @(posedge rst_n);
+        first_access_after_core_reset("one-cycle core reset");
+      end
+    join
+    check_after_core_reset("after one-cycle core reset");
+
+    // Core reset between a packet's first output and its first point
+    resets_packet(2, 1, 3, 0, p);
+    p.decoder_mode      = DECODER_LATE;
+    p.decoder_delay_min = 1500;
+    p.decoder_delay_max = 1500;
+    while (!(score_queue.size() > 0 && score_beat > 100)) @(posedge clk);
+    core_reset(1, 10);
+    wait_apb_ready();
+    check_status("reset with points owed");
+
+    // A new packet must be exact after the reset
+    resets_packet(1, 1, 3, 0, p);
+
+    // APB reset in a write with traffic running, then a read
+    wait_started(p);
+    wait_cycles(600);
+    reg_read(ADDR_ECC_INJECT, old_value);
+    fork
+      apb_access(1'b1, ADDR_ECC_INJECT, 32'h0015_0A00, cut_data, cut_error, cut_done);
+      begin
+        while (!(apb_psel && apb_penable)) @(negedge pclk);
+        @(negedge pclk);
+        apb_reset_pulse(2);
+        apb_access_now(1'b0, ADDR_ID, '0, data, error, done);
+        if (!done || error || data !== ID_VALUE)
+          fail($sformatf("first read after APB reset: done %0d pslverr %0d data %h", done, error, data));
+      end
+    join
+    reg_read(ADDR_ECC_INJECT, data);
+    if (data != old_value && data != 32'h0015_0A00)
+      fail($sformatf("interrupted write left ECC_INJECT at %h", data));
+    reg_write(ADDR_ECC_INJECT, 0);
+
+    // Interrupted read then a write in the first cycle after the APB reset
+    fork
+      apb_access(1'b0, ADDR_CONFIG, '0, cut_data, cut_error, cut_done);
+      begin
+        while (!(apb_psel && apb_penable)) @(negedge pclk);
+        repeat (2) @(negedge pclk);
+        apb_reset_pulse(3);
+        apb_access_now(1'b1, ADDR_ECC_INJECT, 32'h0021_1500, data, error, done);
+        if (!done || error) fail($sformatf("first write after APB reset: done %0d pslverr %0d", done, error));
+      end
+    join
+    reg_expect(ADDR_ECC_INJECT, 32'h0021_1500, "write after APB reset");
+    reg_write(ADDR_ECC_INJECT, 0);
+    check_registers("after APB resets");
+    wait_quiet();
+    check_status("after APB resets");
+    check_counters("after APB resets");
+
+    // One-cycle core reset swept against an APB write
+    for (int i = 0; i < 12; i++) reset_sweep_point(-14.3 + 7.37 * i);
+    check_after_core_reset("after reset sweep");
+
+    // Exact traffic after the sweep
+    resets_packet(3, 2, 2, 0, p);
+    wait_quiet();
+    check_status("resets end");
+    check_counters("resets end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+
+  task automatic test_config();
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    cet_packet   p1;
+    cet_packet   p2;
+    cet_packet   p3;
+    cet_packet   p4;
+    model_config_t c;
+    model_config_t c_image;
+    logic [11:0] unmapped[10] = '{12'h034, 12'h038, 12'h03C, 12'h070, 12'h074, 12'h0FC,
+                                  12'h104, 12'h404, 12'h804, 12'hFFC};
+
+    // Reset values
+    for (int word = 0; word < 28; word++)
+      if (reg_access(word) != REG_NONE && word != 8)
+        reg_expect(12'(word * 4), reg_reset(word), "reset value");
+    reg_read(ADDR_TRACK, data);
+    c = model_config_reset();
+    c_image = config_from_regs(shadow);
+    if (!config_equal(c, c_image))
+      fail("register reset values and model_config_reset() disagree");
+
+    // Field masks and read-back
+    for (int word = 1; word < 28; word++)
+      if (reg_access(word) == REG_RW) begin
+        logic [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'h0000_0000, test_rng.next()};
+        for (int n = 0; n < 3; n++) begin
+          logic [31:0] value = patterns[n];
+          if (word == 6) value[1:0] = 2'b00;
+          reg_write(12'(word * 4), value);
+          reg_expect(12'(word * 4), value & reg_mask(word), "read-back");
+        end
+        reg_write(12'(word * 4), reg_reset(word));
+      end
+    reg_write(ADDR_ECC_INJECT, 32'h0000_0003);
+    reg_expect(ADDR_ECC_INJECT, 32'h0000_0003, "ECC_INJECT mode read-back");
+    reg_write(ADDR_ECC_INJECT, 32'h0000_0000);
+
+    // Read-only registers ignore writes without error
+    for (int word = 0; word < 13; word++)
+      if (reg_access(word) == REG_RO) begin
+        logic [31:0] held;
+        reg_read(12'(word * 4), held);
+        reg_write(12'(word * 4), ~held);
+        reg_expect(12'(word * 4), held, "read-only write");
+      end
+
+    // Unmapped addresses end with pslverr and no effect
+    foreach (unmapped[i]) begin
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, data, error, done);
+      if (!done || !error) fail($sformatf("write to unmapped %h: done %0d pslverr %0d", unmapped[i], done, error));
+      apb_access(1'b0, unmapped[i], '0, data, error, done);
+      if (!done || !error) fail($sformatf("read of unmapped %h: done %0d pslverr %0d", unmapped[i], done, error));
+    end
+    check_registers("after unmapped writes");
+    reg_expect(ADDR_STATUS, 0, "status after unmapped writes");
+
+    // Packet 1 with a tone framing fault and a cut; packets 2 and 3 get new
+    // configuration written in the middle of the packet before them
+    c = random_config(1, 1, 3);
+    c.dc_limit   = 4;
+    c.edge_limit = 490;
+    write_config(c, 1);
+    p1 = new_packet();
+    p1.tone_fault[3] = TLAST_EARLY;
+    p1.tone_fault[4] = TLAST_LATE;
+    p1.cut_symbol    = 8;
+    p1.cut_beat      = 777;
+    p1.build(6, stimulus_rng);
+    queue_packet(p1);
+
+    wait_started(p1);
+    wait_cycles(test_rng.range(2000, 9000));
+    c = random_config(3, 3, 0);
+    c.dc_limit   = test_rng.range(0, 6);
+    c.edge_limit = test_rng.range(470, 511);
+    for (int i = 0; i < 16; i++) c.pilot_bin[i] = test_rng.range(0, 1023);
+    c.pilot_bin[9]  = c.pilot_bin[3];
+    c.pilot_bin[12] = 0;
+    c.modulation[3] = 0;
+    write_config(c, 1);
+    check_registers("mid-packet writes");
+    p2 = new_packet();
+    p2.build(3, stimulus_rng);
+    queue_packet(p2);
+
+    wait_started(p2);
+    while (!(score_queue.size() > 0 && score_queue[0].pkt == p2.id && score_queue[0].d == 1)) @(posedge clk);
+    c = random_config(0, 0, 2);
+    write_config(c, 1);
+    p3 = new_packet();
+    p3.build(4, stimulus_rng);
+    queue_packet(p3);
+    wait_quiet();
+    check_counters("config");
+
+    // A static channel turned between groups selects table entries 1 to 8,
+    // each just above its boundary so that a small error in the ratio shows
+    c = random_config(0, 0, 1);
+    write_config(c, 0);
+    p4 = new_packet();
+    p4.doppler = 0.0;
+    p4.fade    = 0.0;
+    p4.noise   = 0.0;
+    for (int t = 1; t <= 8; t++) p4.group_turn.push_back($acos((real'(t) + 0.1) / 16.0));
+    p4.build(9, stimulus_rng);
+    queue_packet(p4);
+    for (int t = 1; t <= 8; t++)
+      if (p4.index_log.size() <= t || p4.index_log[t] != t) fail($sformatf("model did not select table entry %0d", t));
+    wait_quiet();
+
+    // Only the bits written with one clear
+    check_status("config");
+    reg_write(ADDR_STATUS, 32'h0000_0001 << STATUS_HOLD_LONG);
+    check_status("after clearing another bit");
+    reg_write(ADDR_STATUS, 32'h0000_0001 << STATUS_TONE_FRAME);
+    status_must[STATUS_TONE_FRAME] = 1'b0;
+    check_status("after clearing TONE_FRAME");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    status_must = '0;
+    check_status("after clearing all");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Decoder behaviour and framing
+  // --------------------------------------------------------------------------
+
+  task automatic decoder_packet(int mode, int delay_min, int delay_max, int nss_minus1, int nltf,
+                                int period, int data, output cet_packet p);
+    model_config_t c;
+    c = random_config(nss_minus1, nltf, period);
+    write_config(c, 0);
+    p = new_packet();
+    p.decoder_mode      = mode;
+    p.decoder_delay_min = delay_min;
+    p.decoder_delay_max = delay_max;
+  endtask
+
+  task automatic test_decoder();
+    cet_packet p;
+    cet_packet q;
+
+    // Prompt decoder, framing faults on both inputs, and a cut in a data symbol
+    decoder_packet(DECODER_NORMAL, 0, 6, 0, 0, 3, 4, p);
+    p.tone_fault[1]  = TLAST_EARLY;
+    p.tone_fault[2]  = TLAST_LATE;
+    p.point_fault[0] = TLAST_EARLY;
+    p.cut_symbol     = 6;
+    p.cut_beat       = 1234;
+    p.build(5, stimulus_rng);
+    queue_packet(p);
+
+    // Late decoder, waiting-for-valid equalizer
+    decoder_packet(DECODER_LATE, 100, 2500, 1, 1, 0, 3, p);
+    p.point_fault[0] = TLAST_LATE;
+    p.point_fault[1] = TUSER_STRAY;
+    p.build(3, stimulus_rng);
+    queue_packet(p);
+    wait_started(p);
+    sink_mode = SINK_WAIT_VALID;
+    wait_quiet();
+    check_status("late decoder and framing faults");
+    check_counters("late decoder");
+    clear_status();
+    sink_mode = SINK_READY;
+
+    // One symbol late, then one symbol of look-ahead across a midamble
+    decoder_packet(DECODER_ONE_LATE, 0, 20, 0, 0, 0, 3, p);
+    p.build(3, stimulus_rng);
+    queue_packet(p);
+    decoder_packet(DECODER_LOOKAHEAD, 0, 0, 1, 1, 3, 5, p);
+    p.build(5, stimulus_rng);
+    queue_packet(p);
+
+    // Early return: every symbol's points are offered as soon as it is complete,
+    // the last one before each midamble included
+    decoder_packet(DECODER_EARLY, 0, 0, 0, 0, 3, 5, p);
+    p.trailing_midamble = 1;
+    p.build(6, stimulus_rng);
+    queue_packet(p);
+    wait_quiet();
+    check_status("decoder modes");
+    check_counters("decoder modes");
+
+    // Equalizer stops for less, then more, than one pass while output is pending
+    decoder_packet(DECODER_NORMAL, 0, 6, 0, 0, 0, 3, q);
+    q.build(3, stimulus_rng);
+    queue_packet(q);
+    while (!(score_queue.size() > 0 && score_queue[0].pkt == q.id && score_beat > 200)) @(posedge clk);
+    sink_stop_from  = cycle;
+    sink_stop_until = cycle + 1500;
+    wait_quiet();
+    check_status("equalizer stop of 1500 cycles");
+    decoder_packet(DECODER_NORMAL, 0, 6, 0, 0, 0, 3, q);
+    q.build(3, stimulus_rng);
+    queue_packet(q);
+    while (!(score_queue.size() > 0 && score_queue[0].pkt == q.id && score_beat > 200)) @(posedge clk);
+    sink_stop_from  = cycle;
+    sink_stop_until = cycle + 2600;
+    status_must[STATUS_HOLD_LONG] = 1'b1;
+    wait_quiet();
+    check_status("equalizer stop of 2600 cycles");
+    check_counters("decoder end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Error handling and stream counts
+  // --------------------------------------------------------------------------
+
+  task automatic inject(logic [1:0] mode, int bit0, int bit1);
+    logic [31:0] data;
+    reg_write(ADDR_ECC_INJECT, {10'd0, 6'(bit1), 2'd0, 6'(bit0), 6'd0, mode});
+    for (int i = 0; i < 200; i++) begin
+      reg_read(ADDR_ECC_INJECT, data);
+      if (data == 0) return;
+    end
+    fail("ECC_INJECT did not return to 0");
+  endtask
+
+  task automatic test_errors();
+    cet_packet     p;
+    logic [31:0]   count_before;
+    logic [31:0]   count_after;
+    model_config_t c;
+
+    // Single errors in a data bit and in a check bit, and one bit beyond the word
+    c = random_config(0, 0, 0);
+    write_config(c, 0);
+    p = new_packet();
+    p.build(6, stimulus_rng);
+    queue_packet(p);
+    reg_read(ADDR_ECC_COUNT, count_before);
+    wait_started(p);
+    wait_cycles(2600);
+    inject(2'd1, test_rng.range(0, 23), 0);
+    wait_cycles(1500);
+    inject(2'd1, test_rng.range(32, 38), 0);
+    wait_cycles(1500);
+    inject(2'd1, 45, 0);
+    wait_quiet();
+    status_must[STATUS_ECC_SINGLE] = 1'b1;
+    check_status("single errors");
+    reg_read(ADDR_ECC_COUNT, count_after);
+    if (count_after - count_before < 2 || count_after - count_before > 4)
+      fail($sformatf("ECC_COUNT rose by %0d for two single errors", count_after - count_before));
+    clear_status();
+
+    // Double error in check bits leaves the tone intact
+    c = random_config(1, 1, 0);
+    write_config(c, 0);
+    p = new_packet();
+    p.build(3, stimulus_rng);
+    queue_packet(p);
+    wait_started(p);
+    wait_cycles(4500);
+    reg_read(ADDR_ECC_COUNT, count_before);
+    inject(2'd2, 33, 37);
+    wait_quiet();
+    status_must[STATUS_ECC_DOUBLE] = 1'b1;
+    check_status("double error in check bits");
+    reg_read(ADDR_ECC_COUNT, count_after);
+    if (count_after != count_before) fail("ECC_COUNT changed on a double error");
+    clear_status();
+
+    // Double error in the tag reads as another symbol's tag
+    c = random_config(2, 2, 0);
+    write_config(c, 0);
+    p = new_packet();
+    p.build(2, stimulus_rng);
+    queue_packet(p);
+    wait_started(p);
+    wait_cycles(8500);
+    inject(2'd3, 24, 29);
+    wait_quiet();
+    status_must[STATUS_ECC_DOUBLE] = 1'b1;
+    status_must[STATUS_TAG_ERROR]  = 1'b1;
+    check_status("double error in the tag");
+    clear_status();
+
+    // Back-to-back packets with zero pilots, zero channel and a last-bin pilot
+    c = random_config(3, 0, 0);
+    write_config(c, 0);
+    p = new_packet();
+    p.zero_pilots = 1;
+    p.build(2, stimulus_rng);
+    queue_packet(p);
+    if (!p.pilot_zero) fail("model did not see zero pilot energy");
+
+    wait_config_window();
+    c = random_config(1, 0, 2);
+    c.ff_table[0] = 8'h5B;
+    write_config(c, 0);
+    p = new_packet();
+    p.zero_ltf = 1;
+    p.build(3, stimulus_rng);
+    queue_packet(p);
+    if (!p.grid_zero) fail("model did not see zero grid energy");
+
+    wait_config_window();
+    c = random_config(3, 3, 0);
+    c.pilot_bin[15] = 1023;
+    write_config(c, 0);
+    p = new_packet();
+    p.build(3, stimulus_rng);
+    queue_packet(p);
+    wait_outputs();
+    if (turnaround_packet_max.exists(p.id))
+      note($sformatf("turnaround with a pilot in bin 1023: %0d cycles", turnaround_packet_max[p.id]));
+    else
+      fail("no turnaround measured with a pilot in bin 1023");
+
+    // A static channel without noise correlates fully between groups
+    c = random_config(1, 0, 1);
+    write_config(c, 0);
+    p = new_packet();
+    p.doppler     = 0.0;
+    p.fade        = 0.0;
+    p.noise       = 0.0;
+    p.build(2, stimulus_rng);
+    queue_packet(p);
+    if (p.index_log.size() == 0 || p.index_log[p.index_log.size() - 1] != 15) fail("model did not see full correlation");
+    wait_config_window();
+    c = random_config(2, 0, 1);
+    write_config(c, 0);
+    p = new_packet();
+    p.doppler = 0.05;
+    p.fade    = 0.85;
+    p.build(4, stimulus_rng);
+    queue_packet(p);
+    wait_quiet();
+    check_status("errors end");
+    check_counters("errors end");
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #(1.0);
+    forever begin
+      @(posedge clk);
+      if (cycle >= cycle_limit) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+        end_run();
+      end
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail($sformatf("watchdog: no transfer on any port for %0d cycles (tone queue %0d, symbols due %0d, points owed %0d)",
+                       PROGRESS_LIMIT, tone_queue.size(), score_queue.size(), owed_queue.size()));
+        end_run();
+      end
+      if (errors > 40) begin
+        $display("too many errors, stopping");
+        end_run();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic end_run();
+    $display("cycles %0d, data symbols checked %0d, beats checked %0d, output signature %h",
+             cycle, symbols_checked, beats_checked, signature);
+    if (pass_count > 0)
+      $display("output pass: mean %0.1f cycles, longest %0d", real'(pass_cycles_sum) / real'(pass_count), pass_max);
+    $display("turnaround: %0d symbols with idle output, largest %0d cycles", turnaround_count, turnaround_max);
+    $display("TRACK checked after %0d groups", tracks_checked);
+    if (tone_energy > 0.0)
+      $display("tracking residual %0.1f dB below the corrected tones on data bins", 10.0 * $log10(tone_energy / (residual_energy + 1.0e-9)));
+    if (apb_accesses > 0)
+      $display("APB access without error: %0d to %0d pclk cycles, setup phase included", apb_cycles_min, apb_cycles_max);
+    if (test_name == "workload") begin
+      if (pass_count == 0) fail("no output pass measured");
+      if (turnaround_count == 0) fail("no turnaround measured");
+      $display("FIGURE lanes 4");
+      $display("FIGURE symbol_cycles %0d", (pass_cycles_sum + pass_count - 1) / (pass_count > 0 ? pass_count : 1));
+    end
+    if (turnaround_count > 0) $display("FIGURE turnaround_cycles %0d", turnaround_max);
+    if (test_name == "stalls") begin
+      $display("FIGURE stall_cycles %0d", cycle);
+      if (cycle > STALL_RUN_LIMIT) fail($sformatf("stall run took %0d cycles, limit %0d", cycle, STALL_RUN_LIMIT));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("testbench failed");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    // Static state
+    cycle               = 0;
+    errors              = 0;
+    next_packet_id      = 0;
+    pending_starts      = 0;
+    last_start_cycle    = -1;
+    tone_busy           = 0;
+    tone_abort          = 0;
+    tone_junk           = 0;
+    tone_gap_permille   = 0;
+    tone_gap_max        = 1;
+    tone_meta_id        = -1;
+    tone_meta_index     = 0;
+    last_driven_packet  = -1;
+    score_beat          = 0;
+    next_g              = 0;
+    mismatches          = 0;
+    beats_checked       = 0;
+    symbols_checked     = 0;
+    symbols_since_reset = 0;
+    pass_cycles_sum     = 0;
+    pass_count          = 0;
+    pass_max            = 0;
+    turnaround_max      = 0;
+    turnaround_count    = 0;
+    signature           = '1;
+    residual_energy     = 0.0;
+    tone_energy         = 0.0;
+    decoder_flush       = 0;
+    decoder_junk        = 0;
+    decoder_in_symbol   = 0;
+    point_gap_permille  = 0;
+    point_gap_max       = 1;
+    point_gap_last      = -1;
+    late_tlast_pending  = 0;
+    last_point_cycle    = 0;
+    sink_mode           = SINK_READY;
+    sink_stall_permille = 0;
+    sink_stall_max      = 1;
+    sink_burst          = 0;
+    sink_stop_from      = 0;
+    sink_stop_until     = 0;
+    sink_valid_seen     = 0;
+    reset_pending       = 0;
+    reset_r0            = 0;
+    reset_r1            = -1;
+    reset_r0_time       = 0;
+    rst_n_sampled       = 1;
+    init_done           = 0;
+    last_reset_cycle    = 0;
+    apb_busy            = 0;
+    apb_reset_active    = 0;
+    apb_cycles_min      = 1000;
+    apb_cycles_max      = 0;
+    apb_accesses        = 0;
+    presetn_sampled     = 0;
+    last_progress       = 0;
+    trace_events        = $test$plusargs("trace");
+    trace_eq_active     = 0;
+    trace_points_active = 0;
+    track_watch         = 0;
+    tracks_checked      = 0;
+    eq_valid_q          = 0;
+    eq_ready_q          = 0;
+    eq_data_q           = '0;
+    eq_last_q           = 0;
+    reset_bench_state();
+
+    // Port levels
+    rst_n          = 1'b0;
+    presetn        = 1'b0;
+    s_tone_tdata   = '0;
+    s_tone_tvalid  = 1'b0;
+    s_tone_tlast   = 1'b0;
+    s_tone_tuser   = 1'b0;
+    s_reenc_tdata  = '0;
+    s_reenc_tvalid = 1'b0;
+    s_reenc_tlast  = 1'b0;
+    s_reenc_tuser  = 1'b0;
+    m_eq_tready    = 1'b0;
+    apb_paddr      = '0;
+    apb_psel       = 1'b0;
+    apb_penable    = 1'b0;
+    apb_pwrite     = 1'b0;
+    apb_pwdata     = '0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    stimulus_rng = new(seed);
+    stall_rng    = new(seed * 7 + 3);
+    decoder_rng  = new(seed * 13 + 5);
+    test_rng     = new(seed * 31 + 11);
+    case (test_name)
+      "workload": cycle_limit = 50000;
+      "stalls":   cycle_limit = 60000;
+      "resets":   cycle_limit = 90000;
+      "config":   cycle_limit = 140000;
+      "decoder":  cycle_limit = 170000;
+      "errors":   cycle_limit = 160000;
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $error("unknown test");
+        $finish;
+      end
+    endcase
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    track_watch = test_name != "resets";
+
+    // Power-on reset of both domains
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    reset_bench_state();
+
+    fork
+      tone_driver();
+      decoder();
+      track_watcher();
+    join_none
+
+    wait_apb_ready();
+    case (test_name)
+      "workload": test_workload();
+      "stalls":   test_stalls();
+      "resets":   test_resets();
+      "config":   test_config();
+      "decoder":  test_decoder();
+      "errors":   test_errors();
+      default: ;
+    endcase
+    end_run();
+  end
+
+endmodule
