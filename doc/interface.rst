@@ -68,13 +68,18 @@ The block counts beats and symbols itself, so framing follows the count.
 --------------
 
 The block takes one beat a cycle while it runs. It lowers
-``s_tone_tready`` only for the global hold, a reset, and at the first beat of
-a symbol until that symbol may start:
+``s_tone_tready`` only for the global hold, a reset, and after the first beat
+of a symbol until that symbol may start. The first beat is taken into the
+input register, and the stream waits at the second:
 
 * a data symbol d + 1 waits until the update of symbol d - 1 has started or
   been dropped, and until a tone buffer is free;
 * the first HE-LTF symbol of a group waits until every earlier data symbol
   has been output and no update is in progress.
+
+With programmed pilots in adjacent bins the block can also lower
+``s_tone_tready`` for a cycle inside a symbol while its pilot channel reads
+queue. The standard pilot positions never do.
 
 Within a symbol, gaps in ``s_tone_tvalid`` are allowed anywhere.
 

@@ -276,9 +276,10 @@ order of passes that share a channel word is fixed.
    for a port.
 3. U writes data bins only. Pilot, null and guard bins keep the value of the
    latest HE-LTF group, so the pilot solve reads stable words.
-4. The first tone of data symbol d + 1 is accepted only once U(d - 1) has
-   started or been dropped. A late decoder therefore holds the FFT before a
-   symbol, never inside a turnaround.
+4. Data symbol d + 1 goes beyond its first tone only once U(d - 1) has
+   started or been dropped. The first tone is taken into the input register,
+   and the stream waits at the second. A late decoder therefore holds the FFT
+   at the start of a symbol, never inside a turnaround.
 5. U(d) starts only after O(d + 1) has started and the first point of d is at
    the input. Until then it has not started and takes no point.
 6. An HE-LTF group starts its despread only after O of every earlier data
