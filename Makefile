@@ -18,10 +18,11 @@ include tools/checks.mk
 # ============================================================================
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS      := lock,design,bench
+SIGNOFF_JOBS   ?= 8
+CI_CHECKS      := lock,design,bench,mutants
 
 .PHONY: bench ci
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
 ci: bench ci-flow
