@@ -25,4 +25,4 @@ CI_CHECKS      := lock,design,bench,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
-ci: bench ci-flow
+ci: bench ci-flow checks checks-fail check-floorplan-fails
