@@ -26,3 +26,14 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
 ci: bench ci-flow checks checks-fail check-floorplan-fails
+
+# ============================================================================
+# Layout picture for the README
+# ============================================================================
+
+PICTURE_DEF ?= $(BUILD)/flow/6_final.def
+
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout.png \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture.tcl
