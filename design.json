@@ -71,7 +71,10 @@
       "+test=resets",
       "+test=config",
       "+test=decoder",
-      "+test=errors"
+      "+test=errors",
+      "+test=pilots",
+      "+test=long",
+      "+test=holds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -199,6 +199,9 @@ module giewont_cet_tb;
   longint       sink_stop_from;
   longint       sink_stop_until;
   bit           sink_valid_seen;
+  int           sink_end_phase;
+  int           sink_end_length;
+  longint       sink_end_symbol;
 
   // Core reset tracking
   bit           reset_pending;
@@ -716,6 +719,16 @@ module giewont_cet_tb;
       SINK_WAIT_VALID: ready = sink_valid_seen;
       default:         ready = 1'b1;
     endcase
+
+    // Stop across the last beats of a symbol, at a phase and length that move each symbol
+    if (sink_end_phase > 0 && score_queue.size() > 0 && score_beat == 2048 - sink_end_phase
+        && symbols_checked != sink_end_symbol) begin
+      sink_end_symbol = symbols_checked;
+      sink_stop_from  = cycle;
+      sink_stop_until = cycle + 1 + (sink_end_length * 7 + sink_end_phase) % 23;
+      sink_end_phase  = sink_end_phase % 9 + 1;
+      sink_end_length++;
+    end
     if (cycle >= sink_stop_from && cycle < sink_stop_until) ready = 1'b0;
     sink_valid_seen = m_eq_tvalid === 1'b1;
     m_eq_tready     = ready;
@@ -1613,6 +1626,124 @@ module giewont_cet_tb;
     check_counters("errors end");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Pilot layouts
+  // --------------------------------------------------------------------------
+
+  // Pilot bins in entry order: the highest bin sits in the given entry, the
+  // rest lie below it in no order, with one bin named twice
+  function automatic model_config_t pilot_layout(model_config_t c, int top_entry, int top_bin);
+    for (int p = 0; p < 16; p++) c.pilot_bin[p] = test_rng.range(20, top_bin - 40);
+    c.pilot_bin[top_entry]            = top_bin;
+    c.pilot_bin[(top_entry + 5) % 16] = c.pilot_bin[(top_entry + 9) % 16];
+    return c;
+  endfunction
+
+  task automatic pilots_packet(model_config_t c, int data);
+    cet_packet p;
+    write_config(c, 0);
+    p = new_packet();
+    p.build(data, stimulus_rng);
+    queue_packet(p);
+  endtask
+
+  task automatic test_pilots();
+    model_config_t c;
+    int            tops[7] = '{0, 4, 8, 12, 1, 14, 6};
+
+    // Highest pilot in the first entry of each group of four, then elsewhere
+    foreach (tops[i]) begin
+      c = random_config(test_rng.range(0, 3), 0, 0);
+      c = pilot_layout(c, tops[i], test_rng.range(860, 1010));
+      pilots_packet(c, 2);
+    end
+
+    // Adjacent pilot bins fill the two-entry read queue, in rising and in
+    // mixed entry order
+    c = random_config(1, 1, 0);
+    for (int p = 0; p < 16; p++) c.pilot_bin[p] = 300 + p;
+    pilots_packet(c, 2);
+    c = random_config(3, 2, 0);
+    for (int p = 0; p < 16; p++) c.pilot_bin[p] = (p % 2 == 0) ? 610 - p : 88 + p;
+    c.pilot_bin[15] = c.pilot_bin[3];
+    pilots_packet(c, 2);
+    c = random_config(0, 0, 0);
+    for (int p = 0; p < 16; p++) c.pilot_bin[p] = 700 + 3 * (p / 4) + (p % 4) % 3;
+    pilots_packet(c, 3);
+    wait_quiet();
+    check_status("pilots");
+    check_counters("pilots");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Long packet
+  // --------------------------------------------------------------------------
+
+  // Thirty-six data symbols carry the symbol tag past bit 5. A weak channel
+  // without noise, turned between groups, keeps the grid differences within
+  // a few LSBs, so every bit of the correlation moves the table index.
+  task automatic test_long();
+    model_config_t c;
+    cet_packet     p;
+    c = random_config(3, 0, 2);
+    write_config(c, 0);
+    p = new_packet();
+    p.channel_scale = 0.01;
+    p.noise         = 0.0;
+    p.doppler       = 0.002;
+    p.fade          = 0.0;
+    for (int g = 0; g < 17; g++) p.group_turn.push_back(1.6 * test_rng.uniform());
+    p.build(36, stimulus_rng);
+    queue_packet(p);
+    wait_quiet();
+    check_status("long packet");
+    check_counters("long packet");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Holds
+  // --------------------------------------------------------------------------
+
+  // Updates that start at random points of the next output pass meet the
+  // output reads in every bank alignment, under dense short holds
+  task automatic test_holds();
+    cet_packet p;
+
+    sink_mode           = SINK_RANDOM;
+    sink_stall_permille = 150;
+    sink_stall_max      = 4;
+    point_gap_permille  = 60;
+    point_gap_max       = 6;
+    tone_gap_permille   = 5;
+    tone_gap_max        = 3;
+    decoder_packet(DECODER_LOOKAHEAD, 0, 0, 3, 2, 3, 6, p);
+    p.build(6, stimulus_rng);
+    queue_packet(p);
+    decoder_packet(DECODER_LOOKAHEAD, 0, 0, 1, 1, 4, 8, p);
+    p.build(8, stimulus_rng);
+    queue_packet(p);
+    wait_quiet();
+    check_status("dense holds");
+    check_counters("dense holds");
+
+    // Equalizer stops across the last beats of each symbol, the last before
+    // each midamble included, while the next symbol's tones are offered
+    sink_mode          = SINK_READY;
+    point_gap_permille = 0;
+    tone_gap_permille  = 0;
+    sink_end_phase     = 1;
+    decoder_packet(DECODER_NORMAL, 0, 3, 3, 3, 2, 8, p);
+    p.build(8, stimulus_rng);
+    queue_packet(p);
+    decoder_packet(DECODER_LOOKAHEAD, 0, 0, 1, 1, 1, 6, p);
+    p.build(6, stimulus_rng);
+    queue_packet(p);
+    wait_quiet();
+    sink_end_phase = 0;
+    check_status("holds at the end of a pass");
+    check_counters("holds end");
+  endtask
+
   // ==========================================================================
   // Watchdog
   // ==========================================================================
@@ -1717,6 +1848,9 @@ module giewont_cet_tb;
     sink_stop_from      = 0;
     sink_stop_until     = 0;
     sink_valid_seen     = 0;
+    sink_end_phase      = 0;
+    sink_end_length     = 0;
+    sink_end_symbol     = -1;
     reset_pending       = 0;
     reset_r0            = 0;
     reset_r1            = -1;
@@ -1775,6 +1909,9 @@ module giewont_cet_tb;
       "config":   cycle_limit = 140000;
       "decoder":  cycle_limit = 170000;
       "errors":   cycle_limit = 160000;
+      "pilots":   cycle_limit = 200000;
+      "long":     cycle_limit = 200000;
+      "holds":    cycle_limit = 400000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("unknown test");
@@ -1806,6 +1943,9 @@ module giewont_cet_tb;
       "config":   test_config();
       "decoder":  test_decoder();
       "errors":   test_errors();
+      "pilots":   test_pilots();
+      "long":     test_long();
+      "holds":    test_holds();
       default: ;
     endcase
     end_run();

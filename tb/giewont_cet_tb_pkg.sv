@@ -215,6 +215,7 @@ package giewont_cet_tb_pkg;
     int            cut_beat;
     real           doppler;
     real           fade;
+    real           channel_scale;
     real           group_turn[$];
     real           noise;
 
@@ -270,6 +271,7 @@ package giewont_cet_tb_pkg;
       cut_beat          = 0;
       doppler           = 0.01;
       fade              = 0.0;
+      channel_scale     = 1.0;
       noise             = 2.0;
       decoder_mode      = DECODER_NORMAL;
       decoder_delay_min = 0;
@@ -325,7 +327,7 @@ package giewont_cet_tb_pkg;
       for (int p = 15; p >= 0; p--) pilot_entry[c.pilot_bin[p] & 1023] = p;
 
       // Channel: three taps per stream and antenna, each with its own Doppler
-      amplitude = 300.0 / $sqrt(real'(n_streams));
+      amplitude = channel_scale * 300.0 / $sqrt(real'(n_streams));
       for (int s = 0; s < 4; s++)
         for (int a = 0; a < 2; a++)
           for (int l = 0; l < 3; l++) begin
