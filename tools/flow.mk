@@ -6,7 +6,7 @@ FLOW_BUILD ?= $(BUILD)/flow
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_HOME  ?= /opt/orfs/flow
 LAYPNR     := laypnr --no-guess
-LAYOUT_ENV := TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+LAYOUT_ENV  = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
 export FLOW_HOME
 
@@ -42,7 +42,14 @@ LAYOUT_STAGES := \
     2_5_scan_swap:scan_swap:2_4_pdn \
     3_1_global_place:global_place:2_5_scan_swap \
     3_2_scan_stitch:scan_stitch:3_1_global_place \
-    3_3_place:place:3_2_scan_stitch
+    3_3_place:place:3_2_scan_stitch \
+    4_1_cts:cts:3_3_place \
+    4_2_cts_repair:cts_repair:4_1_cts \
+    5_1_global_route:global_route:4_2_cts_repair \
+    5_2_detail_route:detail_route:5_1_global_route \
+    5_3_fill:fill:5_2_detail_route \
+    5_4_eco:eco:5_3_fill \
+    6_final:final:5_4_eco
 
 stage_name     = $(word 1,$(subst :, ,$(1)))
 stage_script   = $(word 2,$(subst :, ,$(1)))
@@ -53,15 +60,45 @@ define layout_stage
 $(FLOW_BUILD)/$(call stage_name,$(1)).odb: flow/$(call stage_script,$(1)).tcl flow/flow.tcl tools/stage.tcl \
         constraints/func.sdc $(call stage_input,$(call stage_previous,$(1)))
 	@mkdir -p $(FLOW_BUILD)/logs
-	$(LAYOUT_ENV) LAYOUT_STAGE=$(call stage_script,$(1)) $(LAYPNR) -exit tools/stage.tcl \
+	$$(LAYOUT_ENV) LAYOUT_STAGE=$(call stage_script,$(1)) $(LAYPNR) -exit tools/stage.tcl \
 	    > $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log 2>&1 \
-	    || (tail -30 $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log; false)
+	    || (rm -f $$@; tail -30 $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log; false)
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: floorplan place
+# The router gets 8 threads, every other stage THREADS; private keeps the
+# setting from the stages that these two depend on.
+ROUTE_THREADS ?= 8
+$(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_4_eco.odb: private THREADS = $(ROUTE_THREADS)
+
+.PHONY: floorplan place cts route final
 floorplan: $(FLOW_BUILD)/2_5_scan_swap.odb
 place: $(FLOW_BUILD)/3_3_place.odb
+cts: $(FLOW_BUILD)/4_2_cts_repair.odb
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout merges the final DEF with the cells' layouts. The SRAMs have no
+# layout and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_CELLS    := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach master,256x256 2048x39 64x256,$(PLATFORM_DIR)/lef/fakeram7_$(master).lef)
+
+.PHONY: gds
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd top=$(TOP) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(FLOW_BUILD)/6_final.def -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd empty="fakeram7_.*" -rd out=$@ > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
+	    || (rm -f $@; tail -20 $(FLOW_BUILD)/logs/6_gds.log; false)
+	@tail -3 $(FLOW_BUILD)/logs/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
