@@ -115,8 +115,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # Macros
 # ----------------------------------------------------------------------------
 
-# Origins go on the M4 track pitch, so macro pins meet the tracks.
-set macro_grid [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+# Origins go on the M4 track pitch, so macro pins meet the tracks. Macros
+# that stand back to back keep M4's spacing to wide metal between their
+# obstructions, which cover them whole.
+set macro_grid    [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+set macro_spacing 0.072
 
 proc grid_down {value} { expr {floor($value / $::macro_grid + 1e-6) * $::macro_grid} }
 proc grid_up   {value} { expr {ceil($value / $::macro_grid - 1e-6) * $::macro_grid} }
@@ -163,7 +166,7 @@ set y [grid_down [expr {$core_top - $buffer_height}]]
 set x [grid_up $core_left]
 set x [place [lindex $tone_buffers 0] $x $y MY]
 set x [place [lindex $tone_buffers 1] [grid_up [expr {$x + $buffer_channel}]] $y R0]
-set x [place [lindex $tone_buffers 2] [grid_up $x] $y MY]
+set x [place [lindex $tone_buffers 2] [grid_up [expr {$x + $macro_spacing}]] $y MY]
 set buffer_bottom $y
 set buffer_right  $x
 
@@ -175,7 +178,7 @@ set bank_left $x
 foreach {first second} $chan_banks {
     set x [place $first $x $y MY]
     set x [place $second [grid_up [expr {$x + $bank_channel}]] $y R0]
-    set x [grid_up $x]
+    set x [grid_up [expr {$x + $macro_spacing}]]
 }
 set bank_bottom $y
 set bank_right  $x

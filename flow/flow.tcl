@@ -24,19 +24,45 @@ foreach master $macro_masters {
     lappend lef_files $lef_dir/$master.lef
 }
 
-set liberty_files {}
-foreach vt {LVT SLVT} {
-    lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                          $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                          $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-                          $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-                          $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# The SRAMs have a typical view only, which serves both corners under the
+# constraints' derate. The timer takes a library name once, so the FF corner
+# reads a run-time copy under a name of its own.
+proc sram_view {master corner} {
+    set file $::lib_dir/$master.lib
+    if {$corner eq "SS"} {
+        return $file
+    }
+    set copy $::build_dir/views/${master}_$corner.lib
+    file mkdir [file dirname $copy]
+    set in [open $file]
+    set text [read $in]
+    close $in
+    regsub "library *\\( *$master *\\)" $text "library (${master}_$corner)" text
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    return $copy
 }
-# the constraints' port driver
-lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-foreach master $macro_masters {
-    lappend liberty_files $lib_dir/$master.lib
+
+# Liberty files of one corner, SS or FF.
+proc corner_liberty_files {corner} {
+    set files {}
+    foreach vt {LVT SLVT} {
+        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                      $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    # the constraints' port driver
+    lappend files $::lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    foreach master $::macro_masters {
+        lappend files [sram_view $master $corner]
+    }
+    return $files
 }
+
+set liberty_files [corner_liberty_files SS]
 
 set constraints constraints/func.sdc
 
@@ -54,6 +80,10 @@ set clock_layers     M4-M7
 set supply_layers    {M8 M9}
 set tap_master       TAPCELL_ASAP7_75t_L
 
+# Plain fillers of both thresholds, each beside cells of its own implant.
+# Decap cells placed after routing can break spacing to the wires above.
+set filler_masters   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------
@@ -67,13 +97,38 @@ proc read_views {} {
     }
 }
 
-proc set_parasitics {} {
-    source $::platform/setRC.tcl
+# Both corners in one session, for the stages from the clock tree on.
+proc read_corner_views {} {
+    define_corners SS FF
+    foreach file $::lef_files {
+        read_lef $file
+    }
+    foreach corner {SS FF} {
+        foreach file [corner_liberty_files $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
 }
 
-# Reads the views, the named stage's database and the mission constraints.
-proc load_stage {stage} {
-    read_views
+# Clock wires are estimated on M5, where they mostly run, at about a third
+# of the resistance that the platform gives clocks. The platform gives M8
+# and M9 no resistance, which stops every report that reaches the grid's
+# straps there, so they get the extraction rules' values.
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Reads the views, at SS alone or at both corners, the named stage's
+# database and the mission constraints.
+proc load_stage {stage {corners SS}} {
+    if {$corners eq "SS"} {
+        read_views
+    } else {
+        read_corner_views
+    }
     read_db $::build_dir/$stage.odb
     read_sdc $::constraints
     set_dont_use $::dont_use_cells
@@ -81,6 +136,35 @@ proc load_stage {stage} {
     set_parasitics
 }
 
+# Port delays count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the constraints are read again with the
+# tree marked as built, on estimated or extracted wires.
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    uplevel #0 [list source $::constraints]
+    set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_corner_slack {corners} {
+    foreach corner $corners {
+        puts [format "Slack at %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
+                  [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+                  [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
+proc report_corner_clocks {corners} {
+    foreach corner $corners {
+        puts "Clocks at $corner"
+        report_clock_skew -corner $corner
+        report_clock_latency -corner $corner
+    }
 }
