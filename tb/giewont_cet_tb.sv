@@ -388,7 +388,7 @@ module giewont_cet_tb;
     eq_last_q  = eq_last_s;
 
     // Turnaround counts edges from the last tone handshake to the first edge sampling m_eq_tvalid high
-    if (eq_valid_s === 1'b1 && score_queue.size() > 0 && score_beat == 0
+    if (init_done && eq_valid_s === 1'b1 && score_queue.size() > 0 && score_beat == 0
         && !first_valid_seen.exists(score_queue[0].g)) begin
       g          = score_queue[0].g;
       turnaround = int'(cycle - last_tone_cycle[g]);
@@ -405,8 +405,8 @@ module giewont_cet_tb;
       end
     end
 
-    // Output beats
-    if (eq_valid_s === 1'b1 && m_eq_tready === 1'b1) begin
+    // Output beats, judged once the power-on reset has acted
+    if (init_done && eq_valid_s === 1'b1 && m_eq_tready === 1'b1) begin
       last_progress = cycle;
       if (score_queue.size() == 0)
         fail("m_eq beat with no data symbol due");
