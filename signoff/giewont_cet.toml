@@ -2,7 +2,7 @@
 # giewont_cet.toml  Sign-off configuration of the giewont_cet level
 # ============================================================================
 
-include = "signoff/giewont_cet.limits.toml"
+include = ["signoff/giewont_cet.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
@@ -47,3 +47,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings between pclk and clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.acknowledge", "u_apb_regs.reset_seen", "u_apb_regs.u_apb_slave.request", "u_apb_regs.u_apb_slave.reset_echo"]
+reason = "four-phase request and acknowledge, and the core reset-seen level with its echo, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_data"]
+to     = ["u_apb_regs.u_apb_slave.apb_prdata"]
+reason = "read data is held from before the acknowledge rises until the request falls, and is taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_apb_slave.request_write", "u_apb_regs.u_apb_slave.request_index", "u_apb_regs.u_apb_slave.request_data"]
+to     = ["u_apb_regs.access_write", "u_apb_regs.access_index", "u_apb_regs.access_data"]
+reason = "access fields are held while the request is high and are taken on the synchronized request"
