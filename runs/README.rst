@@ -3,13 +3,15 @@ Giewont-CET Runs
 ================
 
 Every run that reached a decision is listed in the following table, newest
-last. Timing is at SS with ideal clocks before the clock tree. A record of each
-run, with its report lines, diagnosis and fix, is in the file named in the
-last column.
+last. Setup timing is at SS, with ideal clocks before the clock tree; hold is
+at FF. Overflow counts global-route edges without a free track, DRC the
+router's violations. A record of each run, with its report lines, diagnosis
+and fix, is in the file named in the last column.
 
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 Run    Commit      Stage         Cells (synth)   WNS ps    TNS ns    Hold ps  Overflow  DRC    Cell area um2   Util    Record
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 P1     b0a6d70     placement     77,399          -97.4     -6.05     n/a      n/a       n/a    11,339          55.1%   p1_first_placement.rst
 P2     642e713     placement     66,786          -13.1     -0.06     n/a      n/a       n/a    9,949           55.6%   p2_clock_gating.rst
+P3     4f13bc9     GDS           66,786          +23.4     0         +2.4     0         0      12,703          57%     p3_first_route.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================

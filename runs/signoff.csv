@@ -1,0 +1,2 @@
+name,figure,value
+giewont_cet,power_mw,72.2704

@@ -14,10 +14,15 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 The picture is made by `make picture` from the final DEF (rows, macros and the M8/M9 straps; signal wires hidden).
 
 **Status: not signed off.** The RTL, reference model and testbench are complete
-and pass; the flow runs from synthesis to placement in CI with equivalence
-and the early sign-off. The clock tree, routing and the whole sign-off run are
-not yet closed; signoff/pending lists every open item. Figures below come from
-commit STATUS_COMMIT unless a run is named.
+and pass. The layout is routed to GDS, and a whole sign-off run on it (run P3)
+passed 24 checks, setup and hold in both modes at every corner among them. It
+failed DRC (one M7 width rule at the power grid's via stacks), static IR drop
+(7.5% against 2%, worst at the SRAM pins) and gate-level simulation (a testbench fault since fixed).
+signoff/pending lists every open item. The block is flat and has one level,
+so that run's timing is also its flat timing. Timing and power that touch
+the SRAMs rest on their typical-only views and are estimates. Figures come
+from commit
+4f13bc9 and the runs named in the table.
 
 ## Targets and measured results
 
@@ -27,20 +32,26 @@ are recorded in runs/.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 30 ps | placed WNS -13.1 ps, TNS -0.06 ns (ideal clocks) | run P2 | open: clock tree and routing not closed |
-| Hold at SS and FF | uncertainty 8 ps, met | not measured after the tree | | open |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 30 ps, 5% OCV | setup slack +23.4 ps | sign-off, run P3 | met |
+| Hold at SS and FF | uncertainty 8 ps | hold slack +2.4 ps (FF) | sign-off, run P3 | met, thin margin |
+| Modes | func and scan shift at 200 MHz | both timed at SS, TT and FF | sign-off, run P3 | met |
+| Clock skew | 40 ps; port registers within 5% of the period | 31.5 ps; 8.5 ps | sign-off, run P3 | met |
 | Throughput | output pass at most 2,068 cycles at four lanes | 2,048 cycles | bench workload | met |
 | Turnaround | at most 34 cycles | 12 (standard pilots), 30 (pilot in bin 1023) | bench workload, errors | met |
-| Stall run | at most 50,000 cycles, bit-identical | 39,732 cycles, bit-identical to the model | bench stalls | met |
-| Size | about 52,000 cells, `LANES` 2 to 4 | 66,786 cells at `LANES` = 4 | run P2 | open: `LANES` decision pending |
-| Outline | 1.6:1, 53% starting utilization | core 316.2 x 197.6 um, 53.0% at floorplan | CI flow | met |
+| Stall run | at most 50,000 cycles, bit-identical | 39,732 cycles, bit-identical | bench stalls | met |
+| Size | about 52,000 cells, `LANES` 2 to 4 | 66,778 cells at synthesis, `LANES` = 4 | sign-off, run P3 | open: `LANES` decision |
+| Outline | 1.6:1, 53% starting utilization | core 316.2 x 197.6 um, 53.0% at floorplan, 57.0% final | run P3 | met |
 | Pins | streams south in the neighbours' order, APB north, clocks, reset and scan west | as required | floorplan check in CI | met |
-| Layers | signals M1 to M7, power M8 and M9 | flow settings; routed layers not yet signed off | | open |
-| Static IR drop | within 2% per rail | not yet run | | open |
-| SLVT share | at most 28% of cells | 6.1% after placement | run P2 | met at placement |
-| Scan | 16 chains, full scan | 16 chains (15 x 908-909 on clk, 80 on pclk), shift simulation passes | `make check-scan` | met at placement |
-| Coverage | 90% lines and branches (from RTL freeze) | 98.8% lines, 98.2% branches | bench, not yet in CI | not yet required |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | CI | met |
+| Layers | signals M1 to M7, power M8 and M9 | as required, no router violation | sign-off routing, run P3 | met |
+| DRC | no class of error beyond a stock block's | 3,250 markers of M7.W.2 | sign-off, run P3 | open |
+| LVS | clean | clean (metal traced; SRAMs as LEF black boxes) | sign-off, run P3 | met |
+| Static IR drop | within 2% per rail | 7.5% VDD, 7.2% VSS at the bump feed points (SRAMs at Liberty power plus the estimates) | sign-off, run P3 | open |
+| SLVT share | at most 28% of cells | 11.5% | run P3, `make check-slvt` | met |
+| Scan | 16 chains, full scan | 16 chains, shift simulation passes | `make check-scan` (placed netlist) | met |
+| Equivalence | netlist equal to the RTL | proved | sign-off equiv and rtl, CI | met |
+| Coverage | 90% of lines and branches | passes | sign-off, run P3 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | pass, 4 survivors listed in runs/ | sign-off, CI | met |
+| Power at the workload | (reported) | 72.3 mW, SRAMs as Liberty plus the specification's estimates | sign-off, run P3 | estimate |
 
 ## Layout of the repository
 
