@@ -83,7 +83,8 @@ what followed.
   in the configuration; a run of the check alone then passed.
 * gatesim: from random start states the output registers show a beat before
   the registered reset reaches them, and the testbench counted it. The bench
-  now judges beats from two edges after reset release.
+  now judges beats from two edges after reset release, and a run of the
+  check alone on the same netlists then passed all 20 items.
 * ir: that run fed the grid at its M9 pin shapes. Fed at the bump model's
   points (section 8.4 of the specification), the drop is 7.51% on VDD at the
   pins of u_chan_bank1 and 7.20% on VSS at u_tone_buf0. The SRAMs count with

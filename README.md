@@ -48,7 +48,8 @@ are recorded in runs/.
 | Static IR drop | within 2% per rail | 7.5% VDD, 7.2% VSS at the bump feed points (SRAMs at Liberty power plus the estimates) | sign-off, run P3 | open |
 | SLVT share | at most 28% of cells | 11.5% | run P3, `make check-slvt` | met |
 | Scan | 16 chains, full scan | 16 chains, shift simulation passes | `make check-scan` (placed netlist) | met |
-| Equivalence | netlist equal to the RTL | proved | sign-off equiv and rtl, CI | met |
+| Equivalence | netlist equal to the RTL | proved (rtl: 1,798 of 41,627 points by 20,000 random cycles) | sign-off equiv and rtl, CI | met |
+| Gate-level simulation | every run on the synthesized and final netlists | 20 of 20 | sign-off gatesim after the bench fix | met |
 | Coverage | 90% of lines and branches | passes | sign-off, run P3 | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | pass, 4 survivors listed in runs/ | sign-off, CI | met |
 | Power at the workload | (reported) | 72.3 mW, SRAMs as Liberty plus the specification's estimates | sign-off, run P3 | estimate |
