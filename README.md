@@ -17,12 +17,13 @@ The picture is made by `make picture` from the final DEF (rows, macros and the M
 and pass. The layout is routed to GDS, and a whole sign-off run on it (run P3)
 passed 24 checks, setup and hold in both modes at every corner among them. It
 failed DRC (one M7 width rule at the power grid's via stacks), static IR drop
-(7.5% against 2%, worst at the SRAM pins) and gate-level simulation (a testbench fault since fixed).
-signoff/pending lists every open item. The block is flat and has one level,
-so that run's timing is also its flat timing. Timing and power that touch
-the SRAMs rest on their typical-only views and are estimates. Figures come
-from commit
-4f13bc9 and the runs named in the table.
+(7.5% against 2%, worst at the SRAM pins), the crossing list and gate-level
+simulation. The last two were fixed in the configuration and the testbench,
+and each check passed when run alone afterwards. signoff/pending lists every
+open item, the `LANES` decision among them. The block is flat and has one
+level, so that run's timing is also its flat timing. Timing and power that
+touch the SRAMs rest on their typical-only views and are estimates. Figures
+come from commit 4f13bc9 and the runs named in the table.
 
 ## Targets and measured results
 
