@@ -428,15 +428,36 @@ on the north edge. Clocks, resets and scan are on the west edge.
 ---------
 
 Signals route on M1 to M7. The power grid has followpin rails on M1 and M2,
-vertical straps on M9 over the whole core, horizontal straps on M8 over the
-macros, and via stacks from M9 to M2 and to the macros' M4 pins. M8 runs
-parallel to the rails, so rows join the grid only under M9, and an M8 strap
-over rows would block the stacks of the other net. M8 therefore stays over
-the macros. Every channel that holds rows gets its own VDD and VSS M9 pair on
-its centre line. Power enters from bumps on a 50 um
-pitch for each rail, modelled as feed points on the M9 straps under each 16 um
-pad. Static drop must stay within 2% for each rail with the macros at 4, 2 and
-1.5 mW each.
+vertical straps on M9 and horizontal straps on M8, both over the whole core,
+and via stacks from M9 to M2 and to the macros' M4 pins. Rows join the grid
+only through the stacks under M9, because M8 runs parallel to the rails.
+
+The grid's sizes are listed in the following table.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+M9 straps                          1.6 um, VDD and VSS pairs 1.6 um apart
+M9 pair pitch                      25 um at most over the logic
+M9 pairs over a macro              up to four
+M8 straps                          0.36 um, centred on a rail of their net
+M8 pitch                           1.62 um for each net (six rows)
+Stack width                        five cuts at most
+=================================  ==========================================
+
+An M8 strap centred on a rail of its own net clears the rails of the other
+net, 0.27 um to either side, by more than the spacing rule, so every rail
+keeps its stacks. The M8 straps continue over the macros on the same tracks
+and are joined at the macro edges, so current crosses between the logic and
+the macros, and from one macro to the next, on M8. Every channel that holds
+rows gets its own VDD and VSS M9 pair on its centre line. A stack of five cuts
+leaves an M7 landing of 0.49 um, under the 0.64 um maximum width of M7.
+
+Power enters from bumps on a 50 um pitch for each rail, modelled as feed
+points on the M9 straps under each 16 um pad. A macro narrower than the bump
+pitch can lie under pads of one net only, so its current for the other net
+reaches a pad through the M8 mesh. Static drop must stay within 2% for each
+rail with the macros at 4, 2 and 1.5 mW each.
 
 8.5 Clock
 ---------

@@ -85,11 +85,12 @@ foreach left_box $macro_boxes {
 }
 set channel_count [llength $pairs]
 
-# Two pairs cross every macro, at a quarter and three quarters of its width,
-# so the M8 straps over it have an M9 strap of their net at each end.
+# Up to four pairs cross every macro, so that a bump of either net above it
+# has a strap of its net within reach and the macro's current leaves on
+# several straps.
 foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
-    foreach share {0.25 0.75} {
+    foreach share {0.125 0.375 0.625 0.875} {
         set x [expr {$x0 + $share * ($x1 - $x0)}]
         if {[clear_of $x $pairs]} {
             lappend pairs $x
@@ -119,33 +120,138 @@ puts "Power grid: $channel_count channel pairs, [llength $pairs] M9 pairs in all
 # Core grid
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name core -starts_with POWER
+define_pdn_grid -name core -starts_with POWER -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# An offset places the centre line of a grid's first strap.
 foreach x $pairs {
     add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-        -pitch $strap_pitch -offset [expr {$x - $pair_width / 2 - $core_left}] -number_of_straps 1 \
+        -pitch $strap_pitch -offset [expr {$x - $pair_width / 2 + $strap_width / 2 - $core_left}] \
+        -number_of_straps 1 \
         -extend_to_boundary
 }
 
-# The cut pitch keeps the V6 and V8 arrays at the deck's spacing.
+# The cut pitch keeps the V6 and V8 arrays at the deck's spacing, and five
+# columns keep each stack's M7 landing under the 640 nm maximum width.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 5
 
 # ----------------------------------------------------------------------------
-# Macro grid
+# M8 mesh
 # ----------------------------------------------------------------------------
 
-# M8 straps stand over the macros only. Over rows they would cut the rails
-# of the other net off from every M9 via stack that passes through them.
-define_pdn_grid -macro -name macros -cells $macro_masters -starts_with POWER
-add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+# Each M8 strap is centred on a rail of its own net and is narrow enough to
+# clear the rails of the other net on either side, so every rail keeps its
+# via stacks to M9. Straps of one net stand three rails apart.
+set row_height  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set mesh_width  0.36
+set mesh_pitch  [expr {6 * $row_height}]
+set mesh_offset $row_height
 
-pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+if {[[lindex [$block getRows] 0] getOrient] ne "R0"} {
+    error "pdn: the first row must be R0, with its VDD rail at the top"
+}
+
+define_pdn_grid -name mesh -starts_with POWER
+add_pdn_stripe -grid mesh -layer M8 -width $mesh_width -spacing [expr {3 * $row_height - $mesh_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# The mesh continues over every macro on the same tracks, so each macro has a
+# grid of its own whose offset puts the straps back on the rows' pitch.
+set mesh_start [expr {[um [$core yMin]] + $mesh_offset}]
+set index      0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_bottom [um [[$inst getBBox] yMin]]
+    set offset       [expr {fmod($mesh_start - $macro_bottom + 1000 * $mesh_pitch, $mesh_pitch)}]
+    define_pdn_grid -macro -name macro_$index -instances [$inst getName] -starts_with POWER -halo {0 0 0 0}
+    add_pdn_stripe -grid macro_$index -layer M8 -width $mesh_width \
+        -spacing [expr {3 * $row_height - $mesh_width}] -pitch $mesh_pitch -offset $offset
+    add_pdn_connect -grid macro_$index -layers {M4 M9} -cut_pitch 0.114 -max_columns 5
+    add_pdn_connect -grid macro_$index -layers {M8 M9} -cut_pitch 0.114
+    incr index
+}
+
+# Straps are kept whole, so that the mesh reaches every macro edge.
+pdngen -skip_trim -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+# ----------------------------------------------------------------------------
+# Stack cuts under the mesh
+# ----------------------------------------------------------------------------
+
+# Where a stack from a rail or a macro pin rises through a mesh strap of its
+# net, its V8 cuts fall between the mesh's own V8 array and break the cut
+# spacing. The stack's cuts are removed there, and the stack joins M9 through
+# the mesh strap that it lands on.
+set removed_cuts 0
+foreach name {VDD VSS} {
+    set mesh_vias  [dict create]
+    set stack_vias {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M9"} continue
+            if {[$box getDY] >= [expr {int($mesh_width * $dbu)}]} {
+                dict lappend mesh_vias [$box xCenter] [list [$box yMin] [$box yMax]]
+            } else {
+                lappend stack_vias $box
+            }
+        }
+    }
+    foreach box $stack_vias {
+        if {![dict exists $mesh_vias [$box xCenter]]} continue
+        foreach span [dict get $mesh_vias [$box xCenter]] {
+            if {[$box yCenter] > [lindex $span 0] && [$box yCenter] < [lindex $span 1]} {
+                odb::dbSBox_destroy $box
+                incr removed_cuts
+                break
+            }
+        }
+    }
+}
+puts "Power grid: V8 cuts of $removed_cuts stacks left to the mesh"
+
+# ----------------------------------------------------------------------------
+# Mesh joints at macro edges
+# ----------------------------------------------------------------------------
+
+# The core and macro grids leave a spacing gap where their M8 straps meet on
+# one track. Each gap is filled, so current crosses from the logic to the
+# macros and between macros on M8.
+set m8          [[ord::get_db_tech] findLayer M8]
+set joint_limit [expr {int(0.2 * $dbu)}]
+set joints      0
+foreach name {VDD VSS} {
+    set net    [$block findNet $name]
+    set tracks [dict create]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box getWireShapeType] ne "STRIPE"} continue
+            dict lappend tracks "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+        }
+    }
+    set swire [lindex [$net getSWires] 0]
+    dict for {span pieces} $tracks {
+        lassign $span y0 y1
+        set pieces [lsort -integer -index 0 $pieces]
+        foreach left [lrange $pieces 0 end-1] right [lrange $pieces 1 end] {
+            set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+            if {$gap > 0 && $gap <= $joint_limit} {
+                odb::dbSBox_create $swire $m8 [lindex $left 1] $y0 [lindex $right 0] $y1 STRIPE
+                incr joints
+            }
+        }
+    }
+}
+puts "Power grid: $joints M8 joints at macro edges"
 
 # ----------------------------------------------------------------------------
 # Checks
