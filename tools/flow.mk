@@ -11,6 +11,28 @@ LAYOUT_ENV  = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$
 export FLOW_HOME
 
 # ----------------------------------------------------------------------------
+# Content signatures
+# ----------------------------------------------------------------------------
+
+# A step is redone when the sums of its inputs differ from those that its
+# last passing run recorded in sig/, or when the step before it is redone,
+# never for a new date alone. The sums name each file by its path, so the
+# same build folder given by another path is rebuilt whole.
+SIG_DIR := $(FLOW_BUILD)/sig
+
+# $(call step_inputs,STEP,INPUT FILES,STEP BEFORE) sets STEP_inputs and STEP_redo
+define step_inputs
+$(1)_inputs := $(2)
+$(1)_redo   := $$(or $$(shell sha256sum $(2) 2>/dev/null | cmp -s - $(SIG_DIR)/$(1).sig || echo yes),$$($(3)_redo))
+endef
+
+redo_if_changed = $(if $($(1)_redo),FORCE)
+record_inputs   = @mkdir -p $(SIG_DIR) && sha256sum $($(1)_inputs) > $(SIG_DIR)/$(1).sig
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
@@ -22,12 +44,15 @@ synth: $(SYNTH_NETLIST)
 
 # gatesyn ties the test enable of the clock gates it infers low, so each is
 # moved to scan_en before the layout, or scan shift would stop their clocks.
-$(SYNTH_NETLIST): tools/synth.tcl tools/gate_test_enable.py constraints/func.sdc design.json $(RTL_FILES)
+$(eval $(call step_inputs,synth,tools/synth.tcl tools/gate_test_enable.py constraints/func.sdc design.json $(RTL_FILES)))
+
+$(SYNTH_NETLIST): $(call redo_if_changed,synth)
 	@mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR)/gatesyn.v $(SYNTH_DIR) constraints/func.sdc $(THREADS) \
 	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	python3 tools/gate_test_enable.py $(SYNTH_DIR)/gatesyn.v $@ scan_en
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	$(call record_inputs,synth)
 
 # ----------------------------------------------------------------------------
 # Layout stages, one database each
@@ -57,12 +82,16 @@ stage_previous = $(word 3,$(subst :, ,$(1)))
 stage_input    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(FLOW_BUILD)/$(1).odb)
 
 define layout_stage
-$(FLOW_BUILD)/$(call stage_name,$(1)).odb: flow/$(call stage_script,$(1)).tcl flow/flow.tcl tools/stage.tcl \
-        constraints/func.sdc $(call stage_input,$(call stage_previous,$(1)))
+$(call step_inputs,$(call stage_name,$(1)),flow/$(call stage_script,$(1)).tcl flow/flow.tcl tools/stage.tcl \
+    constraints/func.sdc $(call stage_input,$(call stage_previous,$(1))),$(call stage_previous,$(1)))
+
+$(FLOW_BUILD)/$(call stage_name,$(1)).odb: $$(call redo_if_changed,$(call stage_name,$(1))) \
+        | $(call stage_input,$(call stage_previous,$(1)))
 	@mkdir -p $(FLOW_BUILD)/logs
 	$$(LAYOUT_ENV) LAYOUT_STAGE=$(call stage_script,$(1)) $(LAYPNR) -exit tools/stage.tcl \
 	    > $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log 2>&1 \
 	    || (rm -f $$@; tail -30 $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log; false)
+	$$(call record_inputs,$(call stage_name,$(1)))
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
@@ -93,12 +122,15 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: gds
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/merge_gds.py
+$(eval $(call step_inputs,gds,flow/merge_gds.py $(FLOW_BUILD)/6_final.def,6_final))
+
+$(FLOW_BUILD)/6_final.gds: $(call redo_if_changed,gds) | $(FLOW_BUILD)/6_final.odb
 	klayout -zz -r flow/merge_gds.py -rd top=$(TOP) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd def_file=$(FLOW_BUILD)/6_final.def -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 	    -rd empty="fakeram7_.*" -rd out=$@ > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
 	    || (rm -f $@; tail -20 $(FLOW_BUILD)/logs/6_gds.log; false)
 	@tail -3 $(FLOW_BUILD)/logs/6_gds.log
+	$(call record_inputs,gds)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
