@@ -12,6 +12,7 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/views.mk
 
 # ============================================================================
 # Sign-off and CI
@@ -26,6 +27,17 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
 ci: bench ci-flow checks checks-fail check-floorplan-fails
+
+# Synthesis through GDS, the sign-off command, the design's own checks and
+# the hand-off views, in that order. Make stops at the first part that
+# fails; make -k goes on with the other parts and still fails.
+RECORD ?= 0
+
+.PHONY: signoff signoff-run
+signoff: signoff-run .WAIT checks .WAIT views
+
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 
 # ============================================================================
 # Layout picture for the README
