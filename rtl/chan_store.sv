@@ -4,7 +4,9 @@
 
 module chan_store
   import giewont_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic                       clk,
   input  logic                       rst,
   input  logic                       hold,
@@ -52,8 +54,8 @@ module chan_store
 
   input  logic                       u_read_valid,
   input  logic [9:0]                 u_read_bin,
-  output logic [127:0]               u_channel,
-  input  logic [127:0]               channel_new,
+  output logic [LANES-1:0][31:0]     u_channel,
+  input  logic [LANES-1:0][31:0]     channel_new,
   input  logic                       u_write_valid,
   input  logic [9:0]                 u_write_bin,
 
@@ -71,6 +73,15 @@ module chan_store
 
   // Despread result stage, counted from the taken beat
   localparam int RESULT = 3 + LAT_DESPREAD;
+
+  // The lanes take a bin's word in CHUNKS chunks of LANES streams, one a
+  // cycle, antenna 0 first, and return the updated chunks in the same order.
+  localparam int CHUNKS = 2 * STREAMS / LANES;
+  localparam int CHUNK  = 32 * LANES;
+
+  // The update pass writes a word back WRITE_TAP cycles after its last chunk
+  // returns, at the pass's write stage.
+  localparam int WRITE_TAP = 4 - STREAMS / LANES;
 
   // ==========================================================================
   // Read words
@@ -266,39 +277,50 @@ module chan_store
     end
   end
 
-  // Update channel, antenna 0 then antenna 1; bins without a read feed zero
-  logic [127:0] u_high;
-  logic         u_second;
+  // Update channel, chunk by chunk; bins without a read feed zero
+  logic [CHUNKS-1:1][CHUNK-1:0] u_rest;
+  logic [CHUNKS-1:1]            u_due;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      u_second <= 1'b0;
+      u_due <= '0;
     end else if (!hold) begin
-      u_second <= u_valid[3];
+      u_due[1] <= u_valid[3];
+      for (int k = 2; k < CHUNKS; k++) begin
+        u_due[k] <= u_due[k-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold) begin
       if (u_valid[3]) begin
-        u_channel <= bank_word[u_bank[3]][127:0];
-        u_high    <= bank_word[u_bank[3]][255:128];
-      end else if (u_second) begin
-        u_channel <= u_high;
+        u_channel <= bank_word[u_bank[3]][CHUNK-1:0];
+        u_rest    <= bank_word[u_bank[3]][255:CHUNK];
       end else begin
-        u_channel <= 128'd0;
+        u_channel <= '0;
+        for (int k = 1; k < CHUNKS; k++) begin
+          if (u_due[k]) begin
+            u_channel <= u_rest[k];
+          end
+        end
       end
     end
   end
 
-  // Update write-back: antenna 1's channel arrives one cycle after antenna
-  // 0's, and the word is written three cycles later still, nine bins after
-  // its read, so that it never meets a read of the same bank.
-  logic [4:1][127:0] u_new;
+  // Update write-back from the returned chunks, the last one newest
+  logic [WRITE_TAP+CHUNKS-1:1][CHUNK-1:0] u_new;
+  logic [255:0]                           u_word;
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      u_new <= {u_new[3:1], channel_new};
+      u_new <= {u_new[WRITE_TAP+CHUNKS-2:1], channel_new};
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < CHUNKS; j++) begin
+      u_word[CHUNK * j +: CHUNK] = u_new[WRITE_TAP + CHUNKS - 1 - j];
     end
   end
 
@@ -543,7 +565,7 @@ module chan_store
         end
       end
       if (u_write_valid) begin
-        bank_wdata <= {u_new[3], u_new[4]};
+        bank_wdata <= u_word;
       end else if (d_write) begin
         bank_wdata <= d_wdata;
       end

@@ -5,7 +5,7 @@
 module giewont_cet
   import giewont_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,9 +43,9 @@ module giewont_cet
   output logic [15:0]  scan_out
 );
 
-  // One lane per stream: a pass moves one tone-antenna a cycle
-  if (LANES != STREAMS) begin : lanes_unsupported
-    $error("giewont_cet: only LANES = 4 is implemented (one stream lane per stream)");
+  // Four lanes move a tone-antenna a cycle, two lanes one every two cycles
+  if (LANES != 2 && LANES != 4) begin : lanes_unsupported
+    $error("giewont_cet: LANES must be 2 or 4");
   end
 
   // Scan chains are stitched after placement
@@ -237,11 +237,14 @@ module giewont_cet
   logic [1:0]              drop_count;
   logic                    drop_first;
   logic [10:0]             data_bins;
-  logic [STREAMS-1:0][5:0] level_i;
-  logic [STREAMS-1:0][5:0] level_q;
+  logic                    load_phase;
+  logic [LANES-1:0][5:0]   level_i;
+  logic [LANES-1:0][5:0]   level_q;
   logic                    reenc_frame;
 
-  reenc_in u_reenc_in (
+  reenc_in #(
+    .LANES (LANES)
+  ) u_reenc_in (
     .clk            (clk),
     .rst            (rst),
     .hold           (hold_io),
@@ -258,6 +261,7 @@ module giewont_cet
     .drop_valid     (drop_valid),
     .drop_count     (drop_count),
     .drop_first     (drop_first),
+    .load_phase     (load_phase),
     .point_valid    (point_valid),
     .point_empty    (point_empty),
     .level_i        (level_i),
@@ -297,10 +301,14 @@ module giewont_cet
   logic [9:0]  u_write_bin;
   logic [31:0] u_gain;
   logic        lane_run;
+  logic        lane_phase;
+  logic        sum_phase;
   logic        pilot_zero;
   logic        drop_status;
 
-  pass_seq u_pass_seq (
+  pass_seq #(
+    .LANES (LANES)
+  ) u_pass_seq (
     .clk            (clk),
     .rst            (rst),
     .hold           (hold_io),
@@ -343,6 +351,9 @@ module giewont_cet
     .u_write_bin    (u_write_bin),
     .u_gain         (u_gain),
     .lane_run       (lane_run),
+    .load_phase     (load_phase),
+    .lane_phase     (lane_phase),
+    .sum_phase      (sum_phase),
     .point_valid    (point_valid),
     .point_take     (point_take),
     .point_first    (point_first),
@@ -458,8 +469,8 @@ module giewont_cet
   logic                     doppler_done;
   logic                     doppler_zero;
   logic [127:0]             o_channel;
-  logic [127:0]             u_channel;
-  logic [STREAMS-1:0][31:0] channel_new;
+  logic [LANES-1:0][31:0]   u_channel;
+  logic [LANES-1:0][31:0]   channel_new;
   logic [3:0]               bank_ce;
   logic [3:0]               bank_we;
   logic [3:0][7:0]          bank_address;
@@ -470,7 +481,9 @@ module giewont_cet
   logic [5:0]               grid_address;
   logic [255:0]             grid_rdata;
 
-  chan_store u_chan_store (
+  chan_store #(
+    .LANES (LANES)
+  ) u_chan_store (
     .clk              (clk),
     .rst              (rst),
     .hold             (hold_chan),
@@ -627,8 +640,8 @@ module giewont_cet
 
   logic [23:0]               o_corrected;
   logic [23:0]               u_corrected;
-  logic [STREAMS-1:0][33:0]  product_i;
-  logic [STREAMS-1:0][33:0]  product_q;
+  logic [LANES-1:0][33:0]    product_i;
+  logic [LANES-1:0][33:0]    product_q;
   logic [31:0]               lane_error;
 
   tone_correct u_correct_out (
@@ -647,16 +660,21 @@ module giewont_cet
     .corrected (u_corrected)
   );
 
+  // Lane i serves stream i in the first phase and stream STREAMS - LANES + i
+  // in the second; with four lanes both are stream i.
   for (genvar i = 0; i < LANES; i++) begin : lanes
-    stream_lane u_lane (
+    stream_lane #(
+      .LANES (LANES)
+    ) u_lane (
       .clk         (clk),
       .hold        (hold_lanes),
       .run         (lane_run),
       .scan_en     (scan_en),
-      .modulation  (packet_config.modulation[i]),
-      .shift       (packet_config.shift[i]),
+      .modulation  ({packet_config.modulation[STREAMS - LANES + i], packet_config.modulation[i]}),
+      .shift       ({packet_config.shift[STREAMS - LANES + i], packet_config.shift[i]}),
       .omega       (omega),
-      .channel     (u_channel[32 * i +: 32]),
+      .phase       (lane_phase),
+      .channel     (u_channel[i]),
       .level_i     (level_i[i]),
       .level_q     (level_q[i]),
       .product_i   (product_i[i]),
@@ -666,9 +684,12 @@ module giewont_cet
     );
   end
 
-  lane_sum u_lane_sum (
+  lane_sum #(
+    .LANES (LANES)
+  ) u_lane_sum (
     .clk       (clk),
     .hold      (hold_lanes),
+    .phase     (sum_phase),
     .product_i (product_i),
     .product_q (product_q),
     .corrected (u_corrected),

@@ -4,7 +4,9 @@
 
 module pass_seq
   import giewont_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic           clk,
   input  logic           rst,
   input  logic           hold,
@@ -51,6 +53,9 @@ module pass_seq
   output logic [9:0]     u_write_bin,
   output logic [31:0]    u_gain,
   output logic           lane_run,
+  output logic           load_phase,
+  output logic           lane_phase,
+  output logic           sum_phase,
 
   input  logic           point_valid,
   output logic           point_take,
@@ -71,14 +76,22 @@ module pass_seq
   // Pipeline geometry
   // ==========================================================================
 
+  // A tone-antenna takes TONE_CYCLES cycles, so a bin takes BIN_CYCLES.
+  // Antenna 1 enters stage 0 TONE_CYCLES cycles after antenna 0.
+  localparam int TONE_CYCLES = STREAMS / LANES;
+  localparam int BIN_CYCLES  = 2 * TONE_CYCLES;
+
   // Output pass: tone read at stage 0, decoded tone at 4, beat at OUT.
   // The bank read at OUT - 5 must fall on the output parity.
-  localparam int OUT        = 4 + LAT_CORRECT;
-  localparam int BANK_READ  = OUT - 5;
+  localparam int OUT         = 4 + LAT_CORRECT;
+  localparam int BANK_READ   = OUT - 5;
 
-  // Update pass: bank read at stage 0, lanes from stage 4, write-back once
-  // both antennas' words have been held for three cycles.
-  localparam int WRITE      = 4 + LAT_LANE + 4;
+  // Update pass: bank read at stage 0, lanes from stage LANE_IN. The lanes
+  // return a bin's word in BIN_CYCLES chunks, the last at stage
+  // LANE_IN + LAT_LANE + 3 * TONE_CYCLES - 2, and the write-back takes the
+  // word 4 - TONE_CYCLES cycles later.
+  localparam int LANE_IN     = 4;
+  localparam int WRITE       = LANE_IN + LAT_LANE + 2 * TONE_CYCLES + 2;
 
   // The first tone of an output pass reaches the corrector four cycles
   // after its read, when the gain of a solve issued SOLVE_LEAD cycles
@@ -89,12 +102,15 @@ module pass_seq
     $error("pass_seq: LAT_CORRECT must equal LAT_LANE_PRODUCT");
   end
 
-  if (BANK_READ < 1 || BANK_READ % 2 != 0) begin : output_parity
-    $error("pass_seq: output bank read must fall on an even stage");
+  if (BANK_READ < TONE_CYCLES || BANK_READ % 2 != 0) begin : output_parity
+    $error("pass_seq: output bank read must fall on an even stage after antenna 1 enters");
   end
 
-  if (WRITE % 2 != 0 || (WRITE / 2) % 4 == 0) begin : write_distance
-    $error("pass_seq: update write must land on odd cycles, a bin distance not a multiple of four");
+  // In a pass without waits, reads fall on the first cycle of each bin. A
+  // write that falls there too must lie a bin distance from its read that is
+  // not a multiple of four.
+  if (WRITE % 2 != 0 || (WRITE % BIN_CYCLES == 0 && (WRITE / BIN_CYCLES) % 4 == 0)) begin : write_distance
+    $error("pass_seq: update write must land on odd cycles, away from the pass's own reads");
   end
 
   // ==========================================================================
@@ -320,17 +336,18 @@ module pass_seq
   // Output pass
   // ==========================================================================
 
-  logic [OUT:1]            o_valid;
-  logic [OUT:1]            o_antenna;
-  logic [OUT:1]            o_last;
-  logic [3:1][1:0]         o_buffer;
-  logic [BANK_READ:1][9:0] o_bin_stage;
-  logic [7:0]              o_tag_stage;
+  logic [OUT:1]              o_valid;
+  logic [OUT:1]              o_antenna;
+  logic [OUT:1]              o_last;
+  logic [3:1][1:0]           o_buffer;
+  logic [BANK_READ:1][9:0]   o_bin_stage;
+  logic [TONE_CYCLES:1][7:0] o_tag_stage;
 
   logic       o_arrived;
   logic       o_gain_ready;
   logic       o_gain_ok;
   logic       o_order_ok;
+  logic       o_follow;
   logic       o_issue;
   logic [7:0] o_prior;
   logic [7:0] o_gap;
@@ -353,7 +370,8 @@ module pass_seq
   assign o_gap      = u_write_sym - o_prior;
   assign o_order_ok = later(u_write_sym, o_prior) || (o_gap == 8'd0 && u_write_next > o_bin);
 
-  assign o_issue = !hold && !parity && o_order_ok && (o_running || (o_arrived && o_gain_ok));
+  assign o_follow = o_valid[TONE_CYCLES] && !o_antenna[TONE_CYCLES];
+  assign o_issue  = !hold && !parity && !o_follow && o_order_ok && (o_running || (o_arrived && o_gain_ok));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,18 +383,18 @@ module pass_seq
     end
   end
 
-  // Stage 0: antenna 0 on the issue cycle, antenna 1 on the next
+  // Stage 0: antenna 0 on the issue cycle, antenna 1 TONE_CYCLES later
   logic       o0_valid;
   logic       o0_antenna;
   logic [9:0] o0_bin;
   logic [1:0] o0_buffer;
   logic [7:0] o0_tag;
 
-  assign o0_valid   = o_issue || (o_valid[1] && !o_antenna[1]);
+  assign o0_valid   = o_issue || o_follow;
   assign o0_antenna = !o_issue;
-  assign o0_bin     = o_issue ? o_bin : o_bin_stage[1];
-  assign o0_buffer  = o_issue ? o_ptr : o_buffer[1];
-  assign o0_tag     = o_issue ? o_sym : o_tag_stage;
+  assign o0_bin     = o_issue ? o_bin : o_bin_stage[TONE_CYCLES];
+  assign o0_buffer  = o_issue ? o_ptr : o_buffer[TONE_CYCLES];
+  assign o0_tag     = o_issue ? o_sym : o_tag_stage[TONE_CYCLES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -388,12 +406,15 @@ module pass_seq
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      o_antenna   <= {o_antenna[OUT-1:1], o0_antenna};
-      o_last      <= {o_last[OUT-1:1], o0_antenna && o0_bin == 10'd1023};
-      o_buffer    <= {o_buffer[2:1], o0_buffer};
-      o_bin_stage <= {o_bin_stage[BANK_READ-1:1], o0_bin};
-      o_tag_stage <= o0_tag;
-      o_gain      <= o_antenna[3] ? o_gain_pair[63:32] : o_gain_pair[31:0];
+      o_antenna      <= {o_antenna[OUT-1:1], o0_antenna};
+      o_last         <= {o_last[OUT-1:1], o0_antenna && o0_bin == 10'd1023};
+      o_buffer       <= {o_buffer[2:1], o0_buffer};
+      o_bin_stage    <= {o_bin_stage[BANK_READ-1:1], o0_bin};
+      o_gain         <= o_antenna[3] ? o_gain_pair[63:32] : o_gain_pair[31:0];
+      o_tag_stage[1] <= o0_tag;
+      for (int k = 2; k <= TONE_CYCLES; k++) begin
+        o_tag_stage[k] <= o_tag_stage[k-1];
+      end
     end
   end
 
@@ -442,18 +463,19 @@ module pass_seq
   // Update pass
   // ==========================================================================
 
-  logic [WRITE:1]  u_valid;
-  logic [WRITE:1]  u_antenna;
-  logic [WRITE:1]  u_data;
-  logic [3:1][1:0] u_buffer;
-  logic [9:0]      u_bin_stage;
-  logic [7:0]      u_tag_stage;
+  logic [WRITE:1]            u_valid;
+  logic [WRITE:1]            u_antenna;
+  logic [WRITE:1]            u_data;
+  logic [3:1][1:0]           u_buffer;
+  logic [TONE_CYCLES:1][9:0] u_bin_stage;
+  logic [TONE_CYCLES:1][7:0] u_tag_stage;
 
   logic       u_arrived;
   logic       o_next_started;
   logic       u_start;
   logic       u_order_ok;
   logic       write_conflict;
+  logic       u_follow;
   logic [7:0] u_next;
 
   assign u_arrived = later(a_sym, u_sym);
@@ -471,8 +493,9 @@ module pass_seq
   assign write_conflict = u_valid[WRITE] && !u_antenna[WRITE] && u_data[WRITE] &&
                           u_write_next[1:0] == u_bin[1:0];
 
-  assign u_issue = !hold && parity && u_running && u_order_ok &&
-                   (!class_data || (point_valid && !write_conflict));
+  assign u_follow = u_valid[TONE_CYCLES] && !u_antenna[TONE_CYCLES];
+  assign u_issue  = !hold && parity && !u_follow && u_running && u_order_ok &&
+                    (!class_data || (point_valid && !write_conflict));
 
   assign point_take  = u_issue && class_data;
   assign point_first = u_sym == 8'd0;
@@ -492,7 +515,7 @@ module pass_seq
     end
   end
 
-  // Stage 0
+  // Stage 0: antenna 0 on the issue cycle, antenna 1 TONE_CYCLES later
   logic       u0_valid;
   logic       u0_antenna;
   logic [9:0] u0_bin;
@@ -500,12 +523,12 @@ module pass_seq
   logic [1:0] u0_buffer;
   logic [7:0] u0_tag;
 
-  assign u0_valid   = u_issue || (u_valid[1] && !u_antenna[1]);
+  assign u0_valid   = u_issue || u_follow;
   assign u0_antenna = !u_issue;
-  assign u0_bin     = u_issue ? u_bin : u_bin_stage;
-  assign u0_data    = u_issue ? class_data : u_data[1];
-  assign u0_buffer  = u_issue ? u_ptr : u_buffer[1];
-  assign u0_tag     = u_issue ? u_sym : u_tag_stage;
+  assign u0_bin     = u_issue ? u_bin : u_bin_stage[TONE_CYCLES];
+  assign u0_data    = u_issue ? class_data : u_data[TONE_CYCLES];
+  assign u0_buffer  = u_issue ? u_ptr : u_buffer[TONE_CYCLES];
+  assign u0_tag     = u_issue ? u_sym : u_tag_stage[TONE_CYCLES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -517,12 +540,16 @@ module pass_seq
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      u_antenna   <= {u_antenna[WRITE-1:1], u0_antenna};
-      u_data      <= {u_data[WRITE-1:1], u0_data};
-      u_buffer    <= {u_buffer[2:1], u0_buffer};
-      u_bin_stage <= u0_bin;
-      u_tag_stage <= u0_tag;
-      u_gain      <= u_antenna[3] ? u_gain_pair[63:32] : u_gain_pair[31:0];
+      u_antenna      <= {u_antenna[WRITE-1:1], u0_antenna};
+      u_data         <= {u_data[WRITE-1:1], u0_data};
+      u_buffer       <= {u_buffer[2:1], u0_buffer};
+      u_gain         <= u_antenna[3] ? u_gain_pair[63:32] : u_gain_pair[31:0];
+      u_bin_stage[1] <= u0_bin;
+      u_tag_stage[1] <= u0_tag;
+      for (int k = 2; k <= TONE_CYCLES; k++) begin
+        u_bin_stage[k] <= u_bin_stage[k-1];
+        u_tag_stage[k] <= u_tag_stage[k-1];
+      end
     end
   end
 
@@ -545,6 +572,13 @@ module pass_seq
       lane_run <= u_running || u_start || (|u_valid);
     end
   end
+
+  // Lane phases. At two cycles a tone-antenna the lanes take the lower
+  // streams in the entry's own cycle and the upper streams in the next, when
+  // the entry has moved one stage on. Entries are two cycles apart or more.
+  assign load_phase = TONE_CYCLES > 1 && u_valid[LANE_IN];
+  assign lane_phase = TONE_CYCLES > 1 && u_valid[LANE_IN + 1];
+  assign sum_phase  = TONE_CYCLES > 1 && u_valid[LANE_IN + 1 + LAT_LANE_PRODUCT];
 
   // Update symbol and the bins it has written
   always_ff @(posedge clk) begin

@@ -4,7 +4,9 @@
 
 module reenc_in
   import giewont_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    hold,
@@ -23,10 +25,11 @@ module reenc_in
   input  logic                    drop_valid,
   input  logic [1:0]              drop_count,
   input  logic                    drop_first,
+  input  logic                    load_phase,
   output logic                    point_valid,
   output logic                    point_empty,
-  output logic [STREAMS-1:0][5:0] level_i,
-  output logic [STREAMS-1:0][5:0] level_q,
+  output logic [LANES-1:0][5:0]   level_i,
+  output logic [LANES-1:0][5:0]   level_q,
   output logic                    reenc_frame
 );
 
@@ -202,8 +205,10 @@ module reenc_in
   logic [STREAMS-1:0][2:0]      width_q;
   logic [STREAMS-1:0][5:0]      mapped_i;
   logic [STREAMS-1:0][5:0]      mapped_q;
-  logic [2:0][STREAMS-1:0][5:0] delay_i;
-  logic [2:0][STREAMS-1:0][5:0] delay_q;
+  logic [1:0][STREAMS-1:0][5:0] delay_i;
+  logic [1:0][STREAMS-1:0][5:0] delay_q;
+  logic [LANES-1:0][5:0]        phase_i;
+  logic [LANES-1:0][5:0]        phase_q;
 
   // Index bits per axis; codes 6 and 7 act as 1024-QAM, BPSK has no Q bits
   always_comb begin
@@ -226,8 +231,16 @@ module reenc_in
     end
   end
 
+  // Streams of the lanes' next phase: the second phase takes the upper ones
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      phase_i[i] = load_phase ? delay_i[1][STREAMS - LANES + i] : delay_i[1][i];
+      phase_q[i] = load_phase ? delay_q[1][STREAMS - LANES + i] : delay_q[1][i];
+    end
+  end
+
   // The point is taken on the bin's read edge; the lanes want its levels
-  // four and five cycles later, for antenna 0 and antenna 1.
+  // from four cycles later, for each phase of antenna 0 and antenna 1.
   always_ff @(posedge clk) begin
     if (!hold) begin
       if (take) begin
@@ -237,12 +250,9 @@ module reenc_in
       delay_q[0] <= mapped_q;
       delay_i[1] <= delay_i[0];
       delay_q[1] <= delay_q[0];
-      delay_i[2] <= delay_i[1];
-      delay_q[2] <= delay_q[1];
+      level_i    <= phase_i;
+      level_q    <= phase_q;
     end
   end
-
-  assign level_i = delay_i[2];
-  assign level_q = delay_q[2];
 
 endmodule

@@ -1,30 +1,38 @@
 // ============================================================================
-// stream_lane.sv  Channel update lane for one spatial stream
+// stream_lane.sv  Channel update lane for one stream at a time
 // ============================================================================
 
 module stream_lane
   import giewont_pkg::*;
-(
-  input  logic        clk,
-  input  logic        hold,
-  input  logic        run,
-  input  logic        scan_en,
-  input  logic [2:0]  modulation,
-  input  logic [2:0]  shift,
-  input  logic [8:0]  omega,
-  input  logic [31:0] channel,
-  input  logic [5:0]  level_i,
-  input  logic [5:0]  level_q,
-  output logic [33:0] product_i,
-  output logic [33:0] product_q,
-  input  logic [31:0] error,
-  output logic [31:0] channel_new
+#(
+  parameter int LANES = 2
+) (
+  input  logic            clk,
+  input  logic            hold,
+  input  logic            run,
+  input  logic            scan_en,
+  input  logic [1:0][2:0] modulation,
+  input  logic [1:0][2:0] shift,
+  input  logic [8:0]      omega,
+  input  logic            phase,
+  input  logic [31:0]     channel,
+  input  logic [5:0]      level_i,
+  input  logic [5:0]      level_q,
+  output logic [33:0]     product_i,
+  output logic [33:0]     product_q,
+  input  logic [31:0]     error,
+  output logic [31:0]     channel_new
 );
 
-  // Level copies from stage 1 to the error products, channel copies from
-  // stage 1 to the final add
-  localparam int LEVEL_DELAY   = LAT_LANE_PRODUCT + LAT_SUM;
-  localparam int CHANNEL_DELAY = LAT_LANE - 1;
+  // A tone-antenna passes the lane in TONE_CYCLES phases, one stream each.
+  // Its error is complete once the products of its last phase are summed,
+  // TONE_CYCLES - 1 cycles after those of its first.
+  localparam int TONE_CYCLES   = STREAMS / LANES;
+
+  // Level copies from stage 1 to the error products, phase copies to the
+  // step, channel copies to the final add
+  localparam int LEVEL_DELAY   = LAT_LANE_PRODUCT + LAT_SUM + TONE_CYCLES - 1;
+  localparam int CHANNEL_DELAY = LAT_LANE + TONE_CYCLES - 2;
 
   // --------------------------------------------------------------------------
   // Lane clock
@@ -51,10 +59,8 @@ module stream_lane
   // products come first and the wide factor is applied in two halves over two
   // stages. The largest |l * K| is 31 * 314 = 9734, which sets the widths of
   // the lane product and of the step.
-  logic [13:0] norm_lookup;
-
-  always_comb begin
-    case (modulation)
+  function automatic logic [13:0] norm_lookup(input logic [2:0] code);
+    case (code)
       3'd0:    norm_lookup = 14'd8192;
       3'd1:    norm_lookup = 14'd5793;
       3'd2:    norm_lookup = 14'd2591;
@@ -62,7 +68,7 @@ module stream_lane
       3'd4:    norm_lookup = 14'd628;
       default: norm_lookup = 14'd314;
     endcase
-  end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Stage 1: channel times level
@@ -83,18 +89,23 @@ module stream_lane
   logic signed [22:0]             channel_level_q;
   logic [LEVEL_DELAY-1:0][5:0]    level_delay_i;
   logic [LEVEL_DELAY-1:0][5:0]    level_delay_q;
+  logic [LEVEL_DELAY+1:0]         phase_delay;
   logic [CHANNEL_DELAY-1:0][31:0] channel_delay;
 
   always_ff @(posedge lane_clk) begin
-    norm             <= norm_lookup;
+    norm             <= norm_lookup(modulation[phase]);
     channel_level_i  <= channel_i * signed_level_i - channel_q * signed_level_q;
     channel_level_q  <= channel_i * signed_level_q + channel_q * signed_level_i;
     level_delay_i[0] <= level_i;
     level_delay_q[0] <= level_q;
+    phase_delay[0]   <= phase;
     channel_delay[0] <= channel;
     for (int k = 1; k < LEVEL_DELAY; k++) begin
       level_delay_i[k] <= level_delay_i[k-1];
       level_delay_q[k] <= level_delay_q[k-1];
+    end
+    for (int k = 1; k < LEVEL_DELAY + 2; k++) begin
+      phase_delay[k] <= phase_delay[k-1];
     end
     for (int k = 1; k < CHANNEL_DELAY; k++) begin
       channel_delay[k] <= channel_delay[k-1];
@@ -140,14 +151,17 @@ module stream_lane
   logic signed [15:0] error_q;
   logic signed [5:0]  late_level_i;
   logic signed [5:0]  late_level_q;
+  logic               late_phase;
 
   assign error_i      = error[15:0];
   assign error_q      = error[31:16];
   assign late_level_i = level_delay_i[LEVEL_DELAY-1];
   assign late_level_q = level_delay_q[LEVEL_DELAY-1];
+  assign late_phase   = phase_delay[LEVEL_DELAY-1];
 
   // The modulation and omega hold still through an update pass, so the weight
-  // is formed each cycle instead of travelling with each tone.
+  // is formed each cycle, for the phase in hand, instead of travelling with
+  // each tone.
   logic signed [22:0] error_level_i;
   logic signed [22:0] error_level_q;
   logic        [21:0] weight;
@@ -155,7 +169,7 @@ module stream_lane
   always_ff @(posedge lane_clk) begin
     error_level_i <= error_i * late_level_i + error_q * late_level_q;
     error_level_q <= error_q * late_level_i - error_i * late_level_q;
-    weight        <= norm * omega;
+    weight        <= norm_lookup(modulation[late_phase]) * omega;
   end
 
   // --------------------------------------------------------------------------
@@ -178,12 +192,16 @@ module stream_lane
   // Update stage 3: step e * conj(x) * omega
   // --------------------------------------------------------------------------
 
+  // The stream's shift is registered beside the step, so that the phase
+  // select stays off the final add.
   logic signed [41:0] step_i;
   logic signed [41:0] step_q;
+  logic        [2:0]  step_shift;
 
   always_ff @(posedge lane_clk) begin
-    step_i <= (step_high_i <<< 11) + step_low_i;
-    step_q <= (step_high_q <<< 11) + step_low_q;
+    step_i     <= (step_high_i <<< 11) + step_low_i;
+    step_q     <= (step_high_q <<< 11) + step_low_q;
+    step_shift <= shift[phase_delay[LEVEL_DELAY+1]];
   end
 
   // --------------------------------------------------------------------------
@@ -204,9 +222,9 @@ module stream_lane
   logic signed [22:0] doubled_i;
   logic signed [22:0] doubled_q;
 
-  assign low_mask      = (42'd1 << (20 + shift)) - 42'd1;
-  assign quotient_i    = $signed(step_i[41:20]) >>> shift;
-  assign quotient_q    = $signed(step_q[41:20]) >>> shift;
+  assign low_mask      = (42'd1 << (20 + step_shift)) - 42'd1;
+  assign quotient_i    = $signed(step_i[41:20]) >>> step_shift;
+  assign quotient_q    = $signed(step_q[41:20]) >>> step_shift;
   assign carry_i       = !(step_i[41] && (step_i & low_mask) == '0);
   assign carry_q       = !(step_q[41] && (step_q & low_mask) == '0);
   assign old_channel_i = channel_delay[CHANNEL_DELAY-1][15:0];
