@@ -65,7 +65,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +lanes=2",
       "+test=stalls",
       "+test=stalls +seed=2",
       "+test=resets",

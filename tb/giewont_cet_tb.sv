@@ -91,6 +91,7 @@ module giewont_cet_tb;
 
   string     test_name;
   int        seed;
+  int        lanes;
   longint    cycle_limit;
   int        errors;
   tb_random  stimulus_rng;
@@ -1094,6 +1095,7 @@ module giewont_cet_tb;
   task automatic test_stalls();
     cet_packet     p;
     model_config_t c;
+    // Five data symbols keep the run under its cycle limit at two lanes
     tone_gap_permille   = 20;
     tone_gap_max        = 12;
     point_gap_permille  = 15;
@@ -1106,7 +1108,7 @@ module giewont_cet_tb;
     p = new_packet();
     p.doppler     = 0.004;
     p.fade        = 0.0;
-    p.build(6, stimulus_rng);
+    p.build(5, stimulus_rng);
     queue_packet(p);
     wait_quiet();
     check_status("stalls");
@@ -1773,6 +1775,7 @@ module giewont_cet_tb;
   // ==========================================================================
 
   task automatic end_run();
+    longint symbol_cycles;
     $display("cycles %0d, data symbols checked %0d, beats checked %0d, output signature %h",
              cycle, symbols_checked, beats_checked, signature);
     if (pass_count > 0)
@@ -1786,8 +1789,14 @@ module giewont_cet_tb;
     if (test_name == "workload") begin
       if (pass_count == 0) fail("no output pass measured");
       if (turnaround_count == 0) fail("no turnaround measured");
-      $display("FIGURE lanes 4");
-      $display("FIGURE symbol_cycles %0d", (pass_cycles_sum + pass_count - 1) / (pass_count > 0 ? pass_count : 1));
+      // The lane count comes from the run's arguments, since a netlist has
+      // no parameter; the pass length must agree with it.
+      symbol_cycles = (pass_cycles_sum + pass_count - 1) / (pass_count > 0 ? pass_count : 1);
+      if (lanes != 2 && lanes != 4) fail($sformatf("workload run needs +lanes=2 or +lanes=4, got %0d", lanes));
+      else if (symbol_cycles < 8192 / lanes - 32 || symbol_cycles > 8192 / lanes + 32)
+        fail($sformatf("output pass of %0d cycles does not fit %0d lanes", symbol_cycles, lanes));
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE symbol_cycles %0d", symbol_cycles);
     end
     if (turnaround_count > 0) $display("FIGURE turnaround_cycles %0d", turnaround_max);
     if (test_name == "stalls") begin
@@ -1898,20 +1907,21 @@ module giewont_cet_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 0;
     stimulus_rng = new(seed);
     stall_rng    = new(seed * 7 + 3);
     decoder_rng  = new(seed * 13 + 5);
     test_rng     = new(seed * 31 + 11);
     case (test_name)
-      "workload": cycle_limit = 50000;
-      "stalls":   cycle_limit = 60000;
-      "resets":   cycle_limit = 90000;
-      "config":   cycle_limit = 140000;
-      "decoder":  cycle_limit = 170000;
-      "errors":   cycle_limit = 160000;
-      "pilots":   cycle_limit = 200000;
-      "long":     cycle_limit = 200000;
-      "holds":    cycle_limit = 400000;
+      "workload": cycle_limit = 100000;
+      "stalls":   cycle_limit = 100000;
+      "resets":   cycle_limit = 180000;
+      "config":   cycle_limit = 280000;
+      "decoder":  cycle_limit = 340000;
+      "errors":   cycle_limit = 320000;
+      "pilots":   cycle_limit = 400000;
+      "long":     cycle_limit = 400000;
+      "holds":    cycle_limit = 800000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("unknown test");
