@@ -8,6 +8,8 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECKS_ENV    = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
 PLACED_NETLIST := $(FLOW_BUILD)/3_3_place.v
+SCAN_STAGE     ?= 3_3_place
+SCAN_NETLIST   := $(FLOW_BUILD)/$(SCAN_STAGE).v
 PLACED_DEF     := $(FLOW_BUILD)/3_3_place.def
 CHAIN_REPORT   := $(FLOW_BUILD)/scan_chains.rpt
 POWER_SOURCES  := signoff/power_sources.toml
@@ -40,17 +42,20 @@ $(CELL_MODELS): tools/checks.mk
 	done > $@.part && mv $@.part $@
 
 # ----------------------------------------------------------------------------
-# Scan shift through every chain of the placed netlist
+# Scan shift through every chain
 # ----------------------------------------------------------------------------
+
+# The placed netlist by default, as CI builds no further; make signoff gives
+# SCAN_STAGE=6_final for the routed one.
 
 SCAN_SHIFT = THREADS=$(THREADS) tools/scan_shift.sh $(1) $(CHAIN_REPORT) $(CELL_MODELS) $(2)
 
 .PHONY: check-scan check-scan-fails
-check-scan: $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
-	$(call SCAN_SHIFT,$(PLACED_NETLIST),$(CHECKS_BUILD)/scan)
+check-scan: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(CELL_MODELS)
+	$(call SCAN_SHIFT,$(SCAN_NETLIST),$(CHECKS_BUILD)/scan)
 
-check-scan-fails: $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
-	python3 tests/cases/broken_scan_link.py $(PLACED_NETLIST) $(CHAIN_REPORT) $(CHECKS_BUILD)/broken_link.v
+check-scan-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(CELL_MODELS)
+	python3 tests/cases/broken_scan_link.py $(SCAN_NETLIST) $(CHAIN_REPORT) $(CHECKS_BUILD)/broken_link.v
 	@$(call EXPECT_FAIL,$(call SCAN_SHIFT,$(CHECKS_BUILD)/broken_link.v,$(CHECKS_BUILD)/scan_broken), \
 	    $(CHECKS_BUILD)/scan_broken.log,scan shift,^ +7 .*FAIL)
 
