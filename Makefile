@@ -34,7 +34,11 @@ ci: bench ci-flow checks checks-fail check-floorplan-fails
 RECORD ?= 0
 
 .PHONY: signoff signoff-run
-signoff: signoff-run .WAIT checks .WAIT views
+signoff: signoff-run .WAIT checks-final .WAIT views
+
+.PHONY: checks-final
+checks-final:
+	$(MAKE) --no-print-directory checks checks-fail SCAN_STAGE=6_final
 
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)

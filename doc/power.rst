@@ -59,21 +59,23 @@ connected.
 3. Result on the placed layout
 ==============================
 
-The script was run on the placed layout (``3_3_place.def``) with a die of
-325.3 x 204.9 um. Its result is listed in the following table.
+The script was run on the placed layout of run P5 (``3_3_place.def``) with a
+die of 311.0 x 196.0 um. Its result is listed in the following table.
 
 ======  ====  ===========  ===========================
 Rail    Pads  Feed points  M9 straps under each pad
 ======  ====  ===========  ===========================
-VDD     21    243          1 or 2
-VSS     24    216          1
+VDD     15    243          1 or 2
+VSS     24    324          1 or 2
 ======  ====  ===========  ===========================
 
 Every pad has at least one feed point. The static drop at these sources is
 judged by the sign-off ir check against the 2% limit of the Channel Tracker
-specification, section 8.4, with the SRAM powers given there. That check was
-not run here. Its figure rests on the typical-only SRAM views and the assumed
-bump position, so it is an estimate.
+specification, section 8.4, with the SRAM powers given there. Its figure
+rests on the typical-only SRAM views and the assumed bump position, so it is
+an estimate. A bump array shifted under the block leaves some macros under
+pads of one net only, and their current for the other net then reaches a pad
+through the M8 mesh (Channel Tracker specification, section 8.4).
 
 4. Use in sign-off
 ==================
