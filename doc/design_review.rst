@@ -17,33 +17,33 @@ run that covers each case, and its state at the commit that carries this
 document. Every named testbench run passes; "open" marks a check that
 has not passed yet.
 
-====  ======================================================  ========  ==========================================================  ==============================================
-No.   Failing case                                            Severity  Fix                                                         Covered by
-====  ======================================================  ========  ==========================================================  ==============================================
-R1    The hold stops a macro and its read register on one     serious   During a hold each macro repeats the previous access as a   ``stalls``, ``holds`` (models with X after an
-      edge, so the read issued just before is lost.                     read; the new access waits in the input registers.          idle cycle); gate-level runs in sign-off
-R2    O in lockstep with U deadlocks when the decoder needs    serious   O and U are separate passes ordered per bin; O on even      ``decoder`` (late, one symbol late,
-      more output before it returns points.                             cycles, U on odd; decoder contract; HOLD_LONG status.       look-ahead), ``holds``
-R3    A pending U(m-1) delays O(m+1) by a whole pass.          serious   Data symbol m+1 waits before its first tone until U(m-1)    turnaround assertion in every run;
-                                                                        has started or been dropped.                                ``workload`` figure
-R4    A short core reset can be missed by the APB side.        serious   Reset-seen level held until echoed; accesses during it      ``resets`` (phase sweep)
+====  ======================================================  ========  ===========================================================  ==============================================
+No.   Failing case                                            Severity  Fix                                                          Covered by
+====  ======================================================  ========  ===========================================================  ==============================================
+R1    The hold stops a macro and its read register on one     serious   During a hold each macro repeats the previous access as a    ``stalls``, ``holds`` (models with X after an
+      edge, so the read issued just before is lost.                     read; the new access waits in the input registers.           idle cycle); gate-level runs in sign-off
+R2    O in lockstep with U deadlocks when the decoder needs   serious   O and U are separate passes ordered per bin; O on even       ``decoder`` (late, one symbol late,
+      more output before it returns points.                             cycles, U on odd; decoder contract; HOLD_LONG status.        look-ahead), ``holds``
+R3    A pending U(m-1) delays O(m+1) by a whole pass.         serious   Data symbol m+1 waits before its first tone until U(m-1)     turnaround assertion in every run;
+                                                                        has started or been dropped.                                 ``workload`` figure
+R4    A short core reset can be missed by the APB side.       serious   Reset-seen level held until echoed; accesses during it       ``resets`` (phase sweep)
                                                                         end with pslverr and no effect.
-R5    Configuration changed the previous packet's updates.     serious   Configuration latched when the preamble's despread starts.  ``config``
-R6    Points owed at a reset misaligned later updates.         serious   ``s_reenc_tuser`` marks a packet; discard after reset up    ``decoder``, ``resets``
+R5    Configuration changed the previous packet's updates.    serious   Configuration latched when the preamble's despread starts.   ``config``
+R6    Points owed at a reset misaligned later updates.        serious   ``s_reenc_tuser`` marks a packet; discard after reset up     ``decoder``, ``resets``
                                                                         to it; REENC_FRAME on a wrong TLAST.
-R7    Points below 1024-QAM do not lie on the 1024-QAM grid.   serious   Per-stream modulation, levels of that constellation, six-   ``workload`` (mixed modulations)
+R7    Points below 1024-QAM do not lie on the 1024-QAM grid.  serious   Per-stream modulation, levels of that constellation, six-    ``workload`` (mixed modulations)
                                                                         entry normalisation table.
-R8    The register budget left out flop overhead and skew.     serious   Budget re-derived (725 ps); synthesis aims at 640 ps.       runs P1 to P3, sign-off slack
-R9    Rows in a macro channel with no M9 strap are cut off.    serious   An M9 VDD and VSS pair over every channel with rows.        floorplan check; sign-off grid passes, IR open
-R10   FFT and decoder tone orders differed.                    minor     One order, FFT bin order, on all three streams.             every run (the bench decoder uses bin order)
-R11   The pilot solve needs four quotients and started late.   minor     Four dividers in parallel, starting at the last pilot.      ``errors`` (pilot in bin 1023), ``pilots``
-R12   A registered tready is high in the first reset cycle.    minor     tready falls on the edge that samples ``rst_n`` low.        ``resets``
-R13   A hold from ``m_eq_tready`` alone froze updates.         minor     The equalizer hold comes from a beat not taken.             ``decoder`` (tready low while idle)
-R14   Zero pilot energy, zero grid energy and the missing     minor     Unity gain and PILOT_ZERO; entry 0 and GRID_ZERO; the       ``errors``
+R8    The register budget left out flop overhead and skew.    serious   Budget re-derived (725 ps); synthesis aims at 640 ps.        runs P1 to P3, sign-off slack
+R9    Rows in a macro channel with no M9 strap are cut off.   serious   An M9 VDD and VSS pair over every channel with rows.         floorplan check; sign-off grid passes, IR open
+R10   FFT and decoder tone orders differed.                   minor     One order, FFT bin order, on all three streams.              every run (the bench decoder uses bin order)
+R11   The pilot solve needs four quotients and started late.  minor     Four dividers in parallel, starting at the last pilot.       ``errors`` (pilot in bin 1023), ``pilots``
+R12   A registered tready is high in the first reset cycle.   minor     tready falls on the edge that samples ``rst_n`` low.         ``resets``
+R13   A hold from ``m_eq_tready`` alone froze updates.        minor     The equalizer hold comes from a beat not taken.              ``decoder`` (tready low while idle)
+R14   Zero pilot energy, zero grid energy and the missing     minor     Unity gain and PILOT_ZERO; entry 0 and GRID_ZERO; the        ``errors``
       previous grid had no defined result.                              preamble uses FF_INIT.
-R15   166.6 um is off the M4 track grid.                       minor     Macro origins snapped to the 0.048 um grid.                 floorplan check in CI
-R16   The third tone buffer's pins faced a pinless side.       minor     A channel of at least 6 um before the first bank.           floorplan check; global route of run P3
-====  ======================================================  ========  ==========================================================  ==============================================
+R15   166.6 um is off the M4 track grid.                      minor     Macro origins snapped to the 0.048 um grid.                  floorplan check in CI
+R16   The third tone buffer's pins faced a pinless side.      minor     A channel of at least 6 um before the first bank.            floorplan check; global route of run P3
+====  ======================================================  ========  ===========================================================  ==============================================
 
 2. Second review
 ================

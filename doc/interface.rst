@@ -51,6 +51,10 @@ A beat is transferred on a rising edge of ``clk`` at which both ``tvalid``
 and ``tready`` are high. Every ``tready`` and every output of the block comes
 straight from a register.
 
+The parameter ``LANES``, 2 by default or 4, sets the number of stream lanes
+and with it the rate of the output and update passes (sections 3.1 and 3.2).
+The data at the ports is the same at either value.
+
 2. Tone stream
 ==============
 
@@ -101,7 +105,10 @@ accepted and discarded until one carries ``s_tone_tuser``.
 
 The decoder returns one beat for each data bin of a data symbol, D beats in
 bin order, with ``s_reenc_tlast`` on the last. ``s_reenc_tuser`` marks the
-first point of a packet's first data symbol. The decoder's obligations are:
+first point of a packet's first data symbol. The update pass takes at most
+one point every two cycles with four lanes and every four cycles with two,
+and ``s_reenc_tready`` falls while the input skid is full. The decoder's
+obligations are:
 
 1. It sends the first point of a symbol only when all of that symbol's points
    can follow without more output from the block. It may need the output of
@@ -124,23 +131,26 @@ changes nothing else.
 --------------------
 
 Each data symbol leaves as 2,048 beats in tone order, with ``m_eq_tlast`` on
-beat 2047. HE-LTF symbols produce no output. ``m_eq_tvalid`` stays high from
-the first beat of a symbol to its last unless a pass waits, so the equalizer
-may hold ``m_eq_tready`` low at any cycle.
+beat 2047. HE-LTF symbols produce no output. With four lanes a beat is offered
+every cycle, and ``m_eq_tvalid`` stays high from the first beat of a symbol to
+its last unless a pass waits. With two lanes a beat is offered every second
+cycle, so a symbol takes 4,096 cycles, and ``m_eq_tvalid`` is low between
+beats that are taken at once. The equalizer may hold ``m_eq_tready`` low at
+any cycle.
 
 3.3 Output beat
 ---------------
 
 The fields of ``m_eq_tdata`` are listed in the following table.
 
-============  =========================================
-Bits          Field
-============  =========================================
-11:0          corrected tone X, I
-23:12         corrected tone X, Q
-32s+39:32s+24 channel H of stream s, I (s = 0 to 3)
-32s+55:32s+40 channel H of stream s, Q
-============  =========================================
+=============  =========================================
+Bits           Field
+=============  =========================================
+11:0           corrected tone X, I
+23:12          corrected tone X, Q
+32s+39:32s+24  channel H of stream s, I (s = 0 to 3)
+32s+55:32s+40  channel H of stream s, Q
+=============  =========================================
 
 4. Registers
 ============
@@ -180,10 +190,10 @@ Address  Name          Access  Fields                                           
 0x02C    DROPS         RO      update passes dropped                                 live
 0x030    ECC_COUNT     RO      single-bit errors corrected                           live
 0x040    PILOT_BIN0    RW      9:0 PILOT_BIN[0], 25:16 PILOT_BIN[1]                  packet
-...      ...           RW      register r holds entries 2r and 2r + 1                packet
+\...     \...          RW      register r holds entries 2r and 2r + 1                packet
 0x05C    PILOT_BIN7    RW      9:0 PILOT_BIN[14], 25:16 PILOT_BIN[15]                packet
 0x060    FF_TABLE0     RW      byte n holds FF_TABLE[n]                              packet
-...      ...           RW      register r holds entries 4r to 4r + 3                 packet
+\...     \...          RW      register r holds entries 4r to 4r + 3                 packet
 0x06C    FF_TABLE3     RW      byte n holds FF_TABLE[12 + n]                         packet
 =======  ============  ======  ====================================================  ==============
 

@@ -68,7 +68,7 @@ Each bin is a pilot, a null or a data bin, by the first rule that matches:
 
 1. Pilot, if k equals one of the sixteen programmed pilot bins. A bin named by
    several entries is one pilot and takes the sign of the lowest entry.
-2. Null, if |f| <= DC_LIMIT or |f| > EDGE_LIMIT (DC and guard tones).
+2. Null, if \|f| <= DC_LIMIT or \|f| > EDGE_LIMIT (DC and guard tones).
 3. Data otherwise.
 
 With the reset values (DC_LIMIT 2, EDGE_LIMIT 500 and the sixteen HE80 pilot
@@ -160,7 +160,7 @@ the latest HE-LTF group, since updates write data bins only. Over the pilots:
 If S_a = 0 or E_a = 0, g_a = 1.0 (16,384 + j0) and the sticky status bit
 PILOT_ZERO is set. Otherwise both are normalised to 16 bits:
 
-* k_s = max(0, bits(max(|S_I|, |S_Q|)) - 15), where bits(v) is the length of v
+* k_s = max(0, bits(max(\|S_I|, \|S_Q|)) - 15), where bits(v) is the length of v
   in binary (bits(0) = 0), and ``Sn = sat16(rnd(S_a, k_s))``.
 * k_e = max(0, bits(E_a) - 16) and ``En = min(65535, rnd(E_a, k_e))``.
 
@@ -171,7 +171,7 @@ With ``den = Sn_I^2 + Sn_Q^2`` and e = k_e - k_s + 10, the gain is
 ``g_Q = sat16(round(-En * Sn_Q * 2^e / den))``
 
 where round() takes the exact quotient to nearest, ties away from zero. This
-is E conj(S) / (16 |S|^2) in the format of the gain, so that Y g lies on the
+is E conj(S) / (16 \|S|^2) in the format of the gain, so that Y g lies on the
 scale of the channel. The hardware computes the four quotients (I and Q of
 both antennas) in parallel with radix-2 dividers.
 
@@ -244,17 +244,21 @@ value.
 4.1 Pass types
 --------------
 
-Work is organised as passes over the 1,024 bins of a symbol, each moving one
-tone-antenna a cycle. The four passes are listed in the following table.
+Work is organised as passes over the 1,024 bins of a symbol. The arrival and
+despread passes take the tone stream's beats as they come, one tone-antenna a
+cycle at most. The output and update passes are issued by the block at the
+rate of the stream lanes, one tone-antenna a cycle with four lanes and one
+every two cycles with two (section 4.5). The four passes are listed in the
+following table.
 
-================  ===========================================  ====================================  =========================================
-Pass              Reads                                        Writes                                Runs when
-================  ===========================================  ====================================  =========================================
-Arrival A(d)      tone stream, channel bank at pilot bins      one tone buffer                       data symbol d arrives
-Despread D        tone stream, channel bank                    channel bank, grid memory             an HE-LTF symbol arrives
-Output O(d)       tone buffer, channel bank                    equalizer stream                      symbol d is complete and solved
-Update U(d)       tone buffer, channel bank, re-encoded points channel bank                          the decoder returns symbol d's points
-================  ===========================================  ====================================  =========================================
+================  ============================================  ====================================  =========================================
+Pass              Reads                                         Writes                                Runs when
+================  ============================================  ====================================  =========================================
+Arrival A(d)      tone stream, channel bank at pilot bins       one tone buffer                       data symbol d arrives
+Despread D        tone stream, channel bank                     channel bank, grid memory             an HE-LTF symbol arrives
+Output O(d)       tone buffer, channel bank                     equalizer stream                      symbol d is complete and solved
+Update U(d)       tone buffer, channel bank, re-encoded points  channel bank                          the decoder returns symbol d's points
+================  ============================================  ====================================  =========================================
 
 The three tone buffers rotate between the roles arriving, awaiting decode and
 being updated. A buffer is freed when its update pass ends or is dropped.
@@ -271,9 +275,12 @@ order of passes that share a channel word is fixed.
    written or skipped it.
 2. O reads the banks on even cycles and U reads and writes them on odd
    cycles, by a parity bit that the global hold stops. U's write lands a
-   fixed number of bins after its read, not a multiple of four, so it never
-   meets U's own read in one bank. Pilot reads take a free bank on any cycle. No pass waits
-   for a port.
+   fixed number of cycles after its read, on an odd cycle. In a pass without
+   waits, a read of U in that cycle is of a bin a number of bins away that
+   is not a multiple of four (section 4.5). After U has waited, a read of
+   the bank that the due write uses waits one bin, so the write never meets
+   U's own read in one bank. Pilot reads take a free bank on any cycle. No
+   other pass waits for a port.
 3. U writes data bins only. Pilot, null and guard bins keep the value of the
    latest HE-LTF group, so the pilot solve reads stable words.
 4. Data symbol d + 1 goes beyond its first tone only once U(d - 1) has
@@ -313,8 +320,8 @@ models drive X after a cycle without an access, and a read issued on the edge
 before the hold would otherwise be lost. The pending access stays in the
 macro's input registers until release.
 
-A hold that lasts longer than one pass (2,048 cycles) sets the sticky status
-bit HOLD_LONG.
+A hold that lasts longer than 2,048 cycles sets the sticky status bit
+HOLD_LONG.
 
 4.4 Turnaround
 --------------
@@ -323,18 +330,59 @@ From a symbol's last tone in to its first output beat takes at most 34
 cycles, with the equalizer ready and no earlier output pending. The budget
 below assumes the worst programmed case, a pilot in the last bin.
 
-==========================================  ======
-Step                                        Cycles
-==========================================  ======
-Input skid, register and pilot bank read    4
-Pilot multiply-accumulate drain             3
-Pilot solve (normalise, divide, round)      20
-Output pipeline not hidden behind the solve 4
-Margin                                      3
-==========================================  ======
+===========================================  ======
+Step                                         Cycles
+===========================================  ======
+Input skid, register and pilot bank read     4
+Pilot multiply-accumulate drain              3
+Pilot solve (normalise, divide, round)       20
+Output pipeline not hidden behind the solve  4
+Margin                                       3
+===========================================  ======
 
 O(d) issues its first buffer and bank reads before the solve ends, so only
-the correction multiply and the output register follow the solve.
+the correction multiply and the output register follow the solve. The first
+beat of a pass leaves as early with two lanes as with four, so the budget
+holds at either number of lanes.
+
+4.5 Stream lanes
+----------------
+
+The update pass forms each tone-antenna's error and new channel in the stream
+lanes and the lane sum. Their number is the parameter ``LANES`` of
+``giewont_cet``, 2 by default or 4, and other values stop elaboration. The
+results are the same at either value. Only the timing below changes.
+
+With four lanes, lane i serves stream i, and a tone-antenna passes the lanes
+in one cycle. With two lanes, a tone-antenna passes in two cycles, called
+phases. Lane i serves stream i in the first phase and stream i + 2 in the
+second. The lane sum adds the corrected tone and the products of both phases
+into one error and holds it for two cycles, so that both lanes apply it in
+both phases. The new channels of an antenna return in the same two phases and
+are collected into one bank word, antenna 0 first.
+
+The output pass moves at the same rate as the update pass, which follows it
+bin by bin (section 4.2, rule 1). The arrival and despread passes use no
+lane. The figures that depend on ``LANES`` are listed in the following table.
+
+==========================================  ===========  ==================
+Figure                                      LANES = 4    LANES = 2
+==========================================  ===========  ==================
+Cycles per tone-antenna, O and U            1            2
+Cycles per bin, O and U                     2            4
+Output or update pass without waits         2,048        4,096
+Output beats offered                        every cycle  every second cycle
+Lane latency, channel in to new channel     10           11
+Update write, cycles after the bin's read   18           20
+Bins between that write and U's read        9            5
+==========================================  ===========  ==================
+
+A pass issues a bin on a cycle of its parity. Antenna 0 enters that cycle and
+antenna 1 follows one tone-antenna time later, and the next bin comes a bin
+time later at the earliest. In a pass without waits U therefore reads on the
+first cycle of every bin, and a bin's write falls in the cycle that reads the
+bin 9 bins (four lanes) or 5 bins (two lanes) further on, which lies in
+another bank.
 
 5. Tone buffer
 ==============
@@ -393,7 +441,9 @@ The outline is derived from the synthesis. With the cell area A and the macro
 area of 22,890 um2, the core area is (A + 22,890) / 0.53, and the die is 1.6
 times as wide as it is high. The plan's A of about 8,300 um2 gave a core of
 about 307 x 192 um. The first synthesis (run P1) gave A = 11,339 um2 and a
-core of 321.4 x 200.9 um. The long edge is south.
+core of 321.4 x 200.9 um. With two lanes (run P5) the floorplan reads
+A = 8,290 um2 from the netlist and sets a core of 306.7 x 191.7 um. The long
+edge is south.
 
 8.2 Macros
 ----------
