@@ -40,7 +40,7 @@ signoff: signoff-run .WAIT checks-final .WAIT views
 checks-final:
 	$(MAKE) --no-print-directory checks checks-fail SCAN_STAGE=6_final
 
-signoff-run: gds
+signoff-run: gds power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 
 # ============================================================================

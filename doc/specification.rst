@@ -488,11 +488,11 @@ The grid's sizes are listed in the following table.
 Item                               Value
 =================================  ==========================================
 M9 straps                          1.6 um, VDD and VSS pairs 1.6 um apart
-M9 pair pitch                      25 um at most over the logic
+M9 pair pitch                      20 um at most over the logic
 M9 pairs over a macro              up to four
 M8 straps                          0.36 um, centred on a rail of their net
 M8 pitch                           1.62 um for each net (six rows)
-Stack width                        five cuts at most
+Stack width                        four cuts at most
 =================================  ==========================================
 
 An M8 strap centred on a rail of its own net clears the rails of the other
@@ -500,8 +500,10 @@ net, 0.27 um to either side, by more than the spacing rule, so every rail
 keeps its stacks. The M8 straps continue over the macros on the same tracks
 and are joined at the macro edges, so current crosses between the logic and
 the macros, and from one macro to the next, on M8. Every channel that holds
-rows gets its own VDD and VSS M9 pair on its centre line. A stack of five cuts
-leaves an M7 landing of 0.49 um, under the 0.64 um maximum width of M7.
+rows gets its own VDD and VSS M9 pair on its centre line. A stack of four cuts
+leaves M5 and M7 landings of 0.37 um, under the maximum widths of 0.48 and
+0.64 um and clear of the widths that the rules forbid (multiples of 48 and
+64 nm).
 
 Power enters from bumps on a 50 um pitch for each rail, modelled as feed
 points on the M9 straps under each 16 um pad. A macro narrower than the bump

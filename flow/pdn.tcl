@@ -31,7 +31,7 @@ set core_right [um [$core xMax]]
 # Strap sizes in um. Pairs stand at most a strap pitch apart over the logic.
 set strap_width     1.6
 set strap_spacing   1.6
-set strap_pitch     25.0
+set strap_pitch     20.0
 set pair_width      [expr {2 * $strap_width + $strap_spacing}]
 set pair_clearance  [expr {$pair_width + 2.0}]
 
@@ -133,10 +133,12 @@ foreach x $pairs {
         -extend_to_boundary
 }
 
-# The cut pitch keeps the V6 and V8 arrays at the deck's spacing, and five
-# columns keep each stack's M7 landing under the 640 nm maximum width.
+# The cut pitch keeps the V6 and V8 arrays at the deck's spacing. Four
+# columns keep each stack's M5 and M7 landings (0.37 um) under the 480 and
+# 640 nm maximum widths and off the widths that the deck forbids, the
+# multiples of 48 and 64 nm.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 5
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # ----------------------------------------------------------------------------
 # M8 mesh
@@ -174,7 +176,7 @@ foreach inst [$block getInsts] {
     define_pdn_grid -macro -name macro_$index -instances [$inst getName] -starts_with POWER -halo {0 0 0 0}
     add_pdn_stripe -grid macro_$index -layer M8 -width $mesh_width \
         -spacing [expr {3 * $row_height - $mesh_width}] -pitch $mesh_pitch -offset $offset
-    add_pdn_connect -grid macro_$index -layers {M4 M9} -cut_pitch 0.114 -max_columns 5
+    add_pdn_connect -grid macro_$index -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
     add_pdn_connect -grid macro_$index -layers {M8 M9} -cut_pitch 0.114
     incr index
 }
