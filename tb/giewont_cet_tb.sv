@@ -151,6 +151,10 @@ module giewont_cet_tb;
   bit           tone_junk;
   int           tone_gap_permille;
   int           tone_gap_max;
+  int           tone_sweep_beat;
+  int           tone_sweep_divide;
+  int           tone_late_beat;
+  int           tone_late_length;
   int           tone_meta_id;
   int           tone_meta_index;
   int           last_driven_packet;
@@ -185,6 +189,8 @@ module giewont_cet_tb;
   bit           decoder_in_symbol;
   int           point_gap_permille;
   int           point_gap_max;
+  int           point_pause_at;
+  int           point_pause_length;
   longint       point_gap_last;
   bit           late_tlast_pending;
   longint       last_point_cycle;
@@ -556,6 +562,13 @@ module giewont_cet_tb;
     end
   endtask
 
+  task automatic tone_wait(int length);
+    repeat (length) begin
+      @(negedge clk);
+      s_tone_tvalid = 1'b0;
+    end
+  endtask
+
   task automatic drive_packet(int id);
     cet_packet p = packets[id];
     bit        taken;
@@ -566,12 +579,11 @@ module giewont_cet_tb;
       logic last = b == 2047;
       if (tone_abort) break;
       if (tone_gap_permille > 0 && i > 0 && stall_rng.chance(tone_gap_permille)) begin
-        repeat (stall_rng.range(1, tone_gap_max)) begin
-          @(negedge clk);
-          s_tone_tvalid = 1'b0;
-        end
+        tone_wait(stall_rng.range(1, tone_gap_max));
         if (tone_abort) break;
       end
+      if (b == tone_sweep_beat) tone_wait((sym / tone_sweep_divide) % 8);
+      if (b == tone_late_beat) tone_wait(tone_late_length);
       if (p.tone_fault.exists(sym)) begin
         if (p.tone_fault[sym] == TLAST_EARLY) last = b == 1900;
         if (p.tone_fault[sym] == TLAST_LATE)  last = 1'b0;
@@ -645,6 +657,14 @@ module giewont_cet_tb;
     end
   endtask
 
+  task automatic point_wait(int length);
+    repeat (length) begin
+      @(negedge clk);
+      s_reenc_tvalid = 1'b0;
+      point_gap_last = cycle;
+    end
+  endtask
+
   task automatic send_points(symbol_ref_t r);
     cet_packet p     = packets[r.pkt];
     int        fault = p.point_fault.exists(r.d) ? p.point_fault[r.d] : 0;
@@ -656,14 +676,10 @@ module giewont_cet_tb;
       logic user = m == 0 && r.d == 0;
       if (decoder_flush) break;
       if (point_gap_permille > 0 && m > 0 && stall_rng.chance(point_gap_permille)) begin
-        int gap = stall_rng.range(1, point_gap_max);
-        repeat (gap) begin
-          @(negedge clk);
-          s_reenc_tvalid = 1'b0;
-          point_gap_last = cycle;
-        end
+        point_wait(stall_rng.range(1, point_gap_max));
         if (decoder_flush) break;
       end
+      if (m == point_pause_at + r.d % 4) point_wait(point_pause_length);
       if (fault == TLAST_EARLY) last = m == count - 3;
       if (fault == TLAST_LATE)  last = 1'b0;
       if (fault == TUSER_STRAY && m == 5) user = 1'b1;
@@ -1709,7 +1725,8 @@ module giewont_cet_tb;
   // Updates that start at random points of the next output pass meet the
   // output reads in every bank alignment, under dense short holds
   task automatic test_holds();
-    cet_packet p;
+    cet_packet     p;
+    model_config_t c;
 
     sink_mode           = SINK_RANDOM;
     sink_stall_permille = 150;
@@ -1743,6 +1760,32 @@ module giewont_cet_tb;
     wait_quiet();
     sink_end_phase = 0;
     check_status("holds at the end of a pass");
+    check_counters("holds at the end of a pass");
+
+    // Pauses in the points while the update runs right behind the output
+    // pass start a hold on an update cycle with a write due. Pilot reads,
+    // swept in time, then fall on the edge before it in the bank of that
+    // write. The long tone wait lets each update start behind its output.
+    tone_sweep_beat    = 600;
+    tone_late_beat     = 1800;
+    tone_late_length   = 2300;
+    point_pause_length = 40;
+    for (int n = 0; n < 2; n++) begin
+      c = random_config(3, 0, 0);
+      for (int i = 0; i < 16; i++) c.pilot_bin[i] = 400 + n + 2 * i;
+      write_config(c, 0);
+      tone_sweep_divide = n + 1;
+      point_pause_at    = 204 - 8 * n;
+      p = new_packet();
+      p.decoder_mode = DECODER_EARLY;
+      p.build(18, stimulus_rng);
+      queue_packet(p);
+      wait_quiet();
+    end
+    tone_sweep_beat = -1;
+    tone_late_beat  = -1;
+    point_pause_at  = -1;
+    check_status("holds behind the output pass");
     check_counters("holds end");
   endtask
 
@@ -1825,6 +1868,10 @@ module giewont_cet_tb;
     tone_junk           = 0;
     tone_gap_permille   = 0;
     tone_gap_max        = 1;
+    tone_sweep_beat     = -1;
+    tone_sweep_divide   = 1;
+    tone_late_beat      = -1;
+    tone_late_length    = 0;
     tone_meta_id        = -1;
     tone_meta_index     = 0;
     last_driven_packet  = -1;
@@ -1847,6 +1894,8 @@ module giewont_cet_tb;
     decoder_in_symbol   = 0;
     point_gap_permille  = 0;
     point_gap_max       = 1;
+    point_pause_at      = -1;
+    point_pause_length  = 0;
     point_gap_last      = -1;
     late_tlast_pending  = 0;
     last_point_cycle    = 0;
