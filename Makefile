@@ -20,7 +20,7 @@ include tools/views.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
-CI_CHECKS      := lock,design,bench,mutants
+CI_CHECKS      := lock,design,bench,coverage,mutants
 
 .PHONY: bench ci
 bench:

@@ -13,16 +13,16 @@ Specification.
 The hand-off views are built by ``make views`` from a clean checkout. They are
 listed in the following table.
 
-=====================  ==================================================
+=====================  ==================================================================
 View                   Content
-=====================  ==================================================
-GDS                    full layout, kit cells and SRAM abstracts merged
-LEF                    abstract with pins on the die edge, M1 to M7 blocked
+=====================  ==================================================================
+GDS                    full layout with the kit's cells; the SRAMs, which have none, as empty cells
+LEF                    abstract, signal pins on the die edge, VDD and VSS on the M9 straps
 Liberty, SS and FF     timing model of each corner, written one corner a session
 Netlist                final Verilog netlist with scan
 SPEF                   extracted parasitics at each corner
-SDC                    the ``func`` and ``shift`` constraints
-=====================  ==================================================
+SDC                    the ``func`` constraints as the timer read them
+=====================  ==================================================================
 
 Figures that rest on the SRAM views are estimates, because the kit's fake
 SRAMs have typical timing only.
@@ -36,9 +36,8 @@ re-encoded points in the middle and equalizer east, with I and Q bits
 interleaved, so the top routes them without crossings. APB enters from the
 north. Clocks, resets and scan enter from the west.
 
-Signals use M1 to M7 inside the block. The top may route over the block on M8
-and M9 only where its own power grid allows, since the block's straps occupy
-both.
+Signals use M1 to M7 inside the block. Its M8 mesh and M9 straps cover the
+whole die, so the top routes no signal over the block.
 
 3. Clocks and resets
 ====================
@@ -52,9 +51,11 @@ Interface Specification, section 3.1, requires.
 4. Power
 ========
 
-The block has one supply pair, VDD and VSS, on the M9 straps. The sign-off
-drop analysis feeds each rail from bump pads on a 50 um pitch, modelled as feed
-points on the M9 straps under each 16 um pad. The top's own drop adds to the
+The block has one supply pair, VDD and VSS, with pins on the M9 straps. The
+sign-off drop analysis feeds each rail from bump pads on a 50 um pitch,
+modelled as feed points on the M9 straps under each 16 um pad (Giewont-CET
+Power Feed Model). A pad reaches every strap of its net within 8.8 um of its
+centre, and the straps of one net stand at most 20 um apart over the logic. The top's own drop adds to the
 block's and the sum must stay within the chip's budget, so the top must
 allocate its part of the 2% limit.
 

@@ -14,4 +14,11 @@ Run    Commit      Stage         Cells (synth)   WNS ps    TNS ns    Hold ps  Ov
 P1     b0a6d70     placement     77,399          -97.4     -6.05     n/a      n/a       n/a    11,339          55.1%   p1_first_placement.rst
 P2     642e713     placement     66,786          -13.1     -0.06     n/a      n/a       n/a    9,949           55.6%   p2_clock_gating.rst
 P3     4f13bc9     GDS           66,786          +23.4     0         +2.4     0         0      12,703          57%     p3_first_route.rst
+P4     3bb1e51     grid (P3)     66,786          +15.2     0         +3.5     0         0      n/r             n/r     p4_power_grid.rst
+P5     6038058     GDS           53,787          +36.3     0         +7.7     0         0      10,284          56.7%   p5_two_lanes.rst
+P6     2948168     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p6_signoff.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
+
+From run P5 on, setup and hold are sign-off's figures on the routed layout.
+P4 rebuilt the power grid under the netlist of P3 and judged it by the
+router's figures and a drop estimate; it has no sign-off run of its own.

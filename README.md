@@ -13,47 +13,95 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 
 The picture is made by `make picture` from the final DEF (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: not signed off.** The RTL, reference model and testbench are complete
-and pass. The layout is routed to GDS, and a whole sign-off run on it (run P3)
-passed 24 checks, setup and hold in both modes at every corner among them. It
-failed DRC (one M7 width rule at the power grid's via stacks), static IR drop
-(7.5% against 2%, worst at the SRAM pins), the crossing list and gate-level
-simulation. The last two were fixed in the configuration and the testbench,
-and each check passed when run alone afterwards. signoff/pending lists every
-open item, the `LANES` decision among them. The block is flat and has one
-level, so that run's timing is also its flat timing. Timing and power that
-touch the SRAMs rest on their typical-only views and are estimates. Figures
-come from commit 4f13bc9 and the runs named in the table.
+**Status: signed off (run P6).** A whole sign-off run on the routed layout of
+commit 2948168 ended in SIGNOFF PASS: 28 checks passed, both modes at every
+corner, and six had nothing to judge (no frozen design, no antenna rules in
+the kit, no rebuilt views, one level, no planted faults, and the figures'
+record, which that run wrote). The block is flat
+and has one level, so that run's timing is also its flat timing. The RTL is
+frozen (section below). After the run, the testbench gained
+a holds phase that kills a mutant which run P6 listed as a survivor; a second
+whole run (P7) on the freeze commit is recorded in runs/. Timing, power and
+drop that touch the SRAMs rest on their typical-only views and the
+specification's power estimates, so they are estimates. signoff/pending is
+empty. What is known to be weak is listed at the end.
+
+## RTL freeze
+
+The RTL is frozen from the commit whose message declares the freeze. It last
+changed in commit 8cf7cfa, and run P6 measured it. An RTL change after the
+freeze needs a reason from a report, a review or a failing test, named in its
+commit. The size at freeze, from run P6, is listed in the following table.
+
+| Figure | Value |
+|---|---|
+| `LANES` | 2 |
+| Cells at synthesis | 53,787 (53,171 logic cells, 11,431 registers) |
+| Placed cells, taps and fill excluded | 64,486 |
+| Standard-cell area, final | 10,338 um2 (macros 22,889 um2) |
+| Die / core | 311.04 x 196.02 um / 306.72 x 191.70 um |
+| Utilization | 53.0% at the floorplan, 56.8% final |
 
 ## Targets and measured results
 
 The targets of the statement of work are listed against the measured
-figures. "Bench" figures come from the testbench runs of `make bench`; P-runs
-are recorded in runs/.
+figures. "Bench" figures come from the testbench runs that sign-off makes;
+P-runs are recorded in runs/. Unless a row says otherwise, the figure comes
+from run P6 (commit 2948168).
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 30 ps, 5% OCV | setup slack +23.4 ps | sign-off, run P3 | met |
-| Hold at SS and FF | uncertainty 8 ps | hold slack +2.4 ps (FF) | sign-off, run P3 | met, thin margin |
-| Modes | func and scan shift at 200 MHz | both timed at SS, TT and FF | sign-off, run P3 | met |
-| Clock skew | 40 ps; port registers within 5% of the period | 31.5 ps; 8.5 ps | sign-off, run P3 | met |
-| Throughput | output pass at most 2,068 cycles at four lanes | 2,048 cycles | bench workload | met |
-| Turnaround | at most 34 cycles | 12 (standard pilots), 30 (pilot in bin 1023) | bench workload, errors | met |
-| Stall run | at most 50,000 cycles, bit-identical | 39,732 cycles, bit-identical | bench stalls | met |
-| Size | about 52,000 cells, `LANES` 2 to 4 | 66,778 cells at synthesis, `LANES` = 4 | sign-off, run P3 | open: `LANES` decision |
-| Outline | 1.6:1, 53% starting utilization | core 316.2 x 197.6 um, 53.0% at floorplan, 57.0% final | run P3 | met |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 30 ps, 5% OCV | setup slack +48.7 ps | sign-off slack | met |
+| Hold at SS and FF | uncertainty 8 ps | hold slack +6.2 ps (FF), +20.5 ps (SS) | sign-off slack | met |
+| Modes | func and scan shift at 200 MHz | both timed at SS, TT and FF; shift setup +774 ps | sign-off slack | met |
+| Clock skew and insertion | 40 ps; port registers within 5% of the period | skew 21.6 ps, port registers 8.9 ps from the mean, insertion 342 ps (SS) | sign-off clocks | met |
+| Throughput | output pass at most 2,068 cycles at four lanes | 4,095 cycles at two lanes, 2,047.5 at four | bench workload | met |
+| Turnaround | at most 34 cycles | 12 (standard pilots), 29 (pilot in bin 1023) | bench workload, errors | met |
+| Stall run | at most 50,000 cycles, bit-identical | 48,122 and 48,563 cycles, bit-identical | bench stalls | met |
+| Size | about 52,000 cells, `LANES` 2 to 4 | 53,787 cells at synthesis, `LANES` = 2 | sign-off size, runs P5 and P6 | met |
+| Outline | 1.6:1, 53% starting utilization | core 306.7 x 191.7 um, 53.0% at floorplan, 56.8% final | run P6 | met |
 | Pins | streams south in the neighbours' order, APB north, clocks, reset and scan west | as required | floorplan check in CI | met |
-| Layers | signals M1 to M7, power M8 and M9 | as required, no router violation | sign-off routing, run P3 | met |
-| DRC | no class of error beyond a stock block's | 3,250 markers of M7.W.2 | sign-off, run P3 | open |
-| LVS | clean | clean (metal traced; SRAMs as LEF black boxes) | sign-off, run P3 | met |
-| Static IR drop | within 2% per rail | 7.5% VDD, 7.2% VSS at the bump feed points (SRAMs at Liberty power plus the estimates) | sign-off, run P3 | open |
-| SLVT share | at most 28% of cells | 11.5% | run P3, `make check-slvt` | met |
-| Scan | 16 chains, full scan | 16 chains, shift simulation passes | `make check-scan` (placed netlist) | met |
-| Equivalence | netlist equal to the RTL | proved (rtl: 1,798 of 41,627 points by 20,000 random cycles) | sign-off equiv and rtl, CI | met |
-| Gate-level simulation | every run on the synthesized and final netlists | 20 of 20 | sign-off gatesim after the bench fix | met |
-| Coverage | 90% of lines and branches | passes | sign-off, run P3 | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | pass, 4 survivors listed in runs/ | sign-off, CI | met |
-| Power at the workload | (reported) | 72.3 mW, SRAMs as Liberty plus the specification's estimates | sign-off, run P3 | estimate |
+| Layers | signals M1 to M7, power M8 and M9 | as required, no router violation | sign-off routing | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers (deck on 128 of 640 windows) | sign-off drc | met |
+| LVS | clean | clean (metal and vias traced to the cells' pins; SRAMs as LEF black boxes) | sign-off lvs | met |
+| Static IR drop | within 2% per rail | 1.67% VDD, 1.60% VSS at the bump feed points | sign-off ir | met |
+| SLVT share | at most 28% of cells | 7.9% | `make check-slvt` | met |
+| Scan | 16 chains, full scan | 16 chains (15 of 756 or 757 flops on `clk`, 80 on `pclk`), shift simulation passes on the routed netlist | `make checks-final` | met |
+| Equivalence | netlist equal to the RTL | proved for the synthesized netlist; routed netlist: 1,112 of 35,975 points by 20,000 random cycles | sign-off equiv and rtl | met |
+| Gate-level simulation | every run on the synthesized and final netlists | 20 of 20 | sign-off gatesim | met |
+| Coverage | 90% of lines and branches | 98.5% lines, 97.8% branches | sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 93.3%, 85% in control logic | sign-off mutants | met |
+| Power at the workload | (reported) | 71.7 mW, 47.5 mW of it in the SRAMs (Liberty plus the specification's estimates) | sign-off power | estimate |
+
+## Hand-off views
+
+`make views` writes the GDS, LEF abstract, netlist, SPEF and timing models
+at SS and FF (one corner a session, from constraints without a port driver)
+and the SDC into `build/flow/handoff/`. doc/integration.rst describes them.
+
+## Known weaknesses
+
+- The LEF abstract has VDD and VSS pins only where the M9 straps meet the
+  north and south die edges; the straps themselves lie in its obstruction.
+- The holds phase that kills the bank write-enable mutant reaches banks 1, 2
+  and 3, not bank 0, and its pause points rest on the pipeline's latencies.
+- Surviving mutants (commit 749ec37 and run P6): the reset value of the
+  registered equalizer hold and the update condition of the output read bin
+  change only cycle timing; the despread index hold needs a hold during a
+  despread, which the ordering rules prevent; the pilot queue's entry_valid
+  stuck at 1 only fills an entry cleared before use.
+- ECC_INJECT is cleared one cycle after the flipped write, so a write to it
+  on that edge is lost; ECC_COUNT counts every corrected read, so one error
+  in a data bin counts twice.
+- The equivalence job runs with unknowns as don't-care, because a few 2-bit
+  indices address 3-entry arrays.
+- About 12,600 inverters stand behind the QN-only flops, because registers
+  keep their polarity for the equivalence proofs.
+- DRC ran on a sample of 128 of the die's 640 windows.
+- The bench does not cover a STATUS clear in the cycle of an event, HOLD_LONG
+  at its exact boundary, counter wrap, a double ECC error in tone bits,
+  unaligned addresses, scan mode, exact UPDATES and DROPS values, or
+  configuration writes inside the free window.
 
 ## Layout of the repository
 
@@ -63,9 +111,9 @@ are recorded in runs/.
 | model/ | bit-exact reference model, the testbench's scoreboard |
 | tb/ | self-checking top-level testbench and the SRAM behavioural models |
 | constraints/ | one SDC per mode (`func`, `shift`) |
-| flow/ | floorplan, pins, power grid, scan, placement stages (OpenROAD commands) |
+| flow/ | layout stages from floorplan to final files, GDS merge, hand-off views and picture (OpenROAD commands) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
-| scripts/ | the project's own checks (floorplan and scan targets) |
+| scripts/ | the project's own checks: floorplan and scan targets, scan shift and reset benches, SLVT share, bump model |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface specification, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
@@ -74,6 +122,10 @@ are recorded in runs/.
 
 The project needs the `signoff` command (the sign-off checks), the tools that
 tools/README.rst lists, and Verilator. `make ci` is the test command: it runs
-the sign-off checks `lock`, `design` and `bench`, then the flow through global
-placement with equivalence, the early sign-off on the placed DEF and the
-floorplan check. `make place` builds the placed design.
+the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, then
+the flow through placement with equivalence, the early sign-off on the placed
+DEF, the floorplan check, and the design's own checks with their failing
+cases. `make signoff` builds the level from a clean checkout to GDS, ECO
+round included, runs the whole sign-off (`RECORD=1` records its figures in
+runs/signoff.csv), the own checks on the routed netlist and the hand-off
+views. `make place` builds the placed design.
