@@ -17,6 +17,7 @@ P3     4f13bc9     GDS           66,786          +23.4     0         +2.4     0 
 P4     3bb1e51     grid (P3)     66,786          +15.2     0         +3.5     0         0      n/r             n/r     p4_power_grid.rst
 P5     6038058     GDS           53,787          +36.3     0         +7.7     0         0      10,284          56.7%   p5_two_lanes.rst
 P6     2948168     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p6_signoff.rst
+P7     aa68c60     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p7_freeze.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.

@@ -13,23 +13,23 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 
 The picture is made by `make picture` from the final DEF (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: signed off (run P6).** A whole sign-off run on the routed layout of
-commit 2948168 ended in SIGNOFF PASS: 28 checks passed, both modes at every
-corner, and six had nothing to judge (no frozen design, no antenna rules in
-the kit, no rebuilt views, one level, no planted faults, and the figures'
-record, which that run wrote). The block is flat
-and has one level, so that run's timing is also its flat timing. The RTL is
-frozen (section below). After the run, the testbench gained
-a holds phase that kills a mutant which run P6 listed as a survivor; a second
-whole run (P7) on the freeze commit is recorded in runs/. Timing, power and
-drop that touch the SRAMs rest on their typical-only views and the
-specification's power estimates, so they are estimates. signoff/pending is
-empty. What is known to be weak is listed at the end.
+**Status: signed off (run P7).** A whole sign-off run on the routed layout of
+the freeze commit aa68c60 ended in SIGNOFF PASS: 28 checks passed, both modes
+at every corner, and six had nothing to judge (no frozen design, no antenna
+rules in the kit, no rebuilt views, one level, no planted faults, and the
+figures' record, which that run wrote). Run P6 on commit 2948168, with the
+same RTL, layout and figures, passed too; P7 adds the holds phase that kills
+the one new mutant survivor of P6. The block is flat and has one level, so
+that run's timing is also its flat timing. A clean clone rebuilt the final
+DEF identical to P7's. Timing, power and drop that touch the SRAMs rest on
+their typical-only views and the specification's power estimates, so they
+are estimates. signoff/pending is empty. What is known to be weak is listed
+at the end.
 
 ## RTL freeze
 
-The RTL is frozen from the commit whose message declares the freeze. It last
-changed in commit 8cf7cfa, and run P6 measured it. An RTL change after the
+The RTL is frozen from commit aa68c60, whose message declares the freeze. It
+last changed in commit 8cf7cfa, and runs P6 and P7 measured it. An RTL change after the
 freeze needs a reason from a report, a review or a failing test, named in its
 commit. The size at freeze, from run P6, is listed in the following table.
 
@@ -47,7 +47,8 @@ commit. The size at freeze, from run P6, is listed in the following table.
 The targets of the statement of work are listed against the measured
 figures. "Bench" figures come from the testbench runs that sign-off makes;
 P-runs are recorded in runs/. Unless a row says otherwise, the figure comes
-from run P6 (commit 2948168).
+from run P7 (commit aa68c60); run P6 gave the same figures except the
+mutants'.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -58,7 +59,7 @@ from run P6 (commit 2948168).
 | Throughput | output pass at most 2,068 cycles at four lanes | 4,095 cycles at two lanes, 2,047.5 at four | bench workload | met |
 | Turnaround | at most 34 cycles | 12 (standard pilots), 29 (pilot in bin 1023) | bench workload, errors | met |
 | Stall run | at most 50,000 cycles, bit-identical | 48,122 and 48,563 cycles, bit-identical | bench stalls | met |
-| Size | about 52,000 cells, `LANES` 2 to 4 | 53,787 cells at synthesis, `LANES` = 2 | sign-off size, runs P5 and P6 | met |
+| Size | about 52,000 cells, `LANES` 2 to 4 | 53,787 cells at synthesis, `LANES` = 2 | sign-off size, runs P5 to P7 | met |
 | Outline | 1.6:1, 53% starting utilization | core 306.7 x 191.7 um, 53.0% at floorplan, 56.8% final | run P6 | met |
 | Pins | streams south in the neighbours' order, APB north, clocks, reset and scan west | as required | floorplan check in CI | met |
 | Layers | signals M1 to M7, power M8 and M9 | as required, no router violation | sign-off routing | met |
@@ -70,7 +71,7 @@ from run P6 (commit 2948168).
 | Equivalence | netlist equal to the RTL | proved for the synthesized netlist; routed netlist: 1,112 of 35,975 points by 20,000 random cycles | sign-off equiv and rtl | met |
 | Gate-level simulation | every run on the synthesized and final netlists | 20 of 20 | sign-off gatesim | met |
 | Coverage | 90% of lines and branches | 98.5% lines, 97.8% branches | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 93.3%, 85% in control logic | sign-off mutants | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 96.7%, 85% in control logic | sign-off mutants | met |
 | Power at the workload | (reported) | 71.7 mW, 47.5 mW of it in the SRAMs (Liberty plus the specification's estimates) | sign-off power | estimate |
 
 ## Hand-off views
@@ -85,7 +86,7 @@ and the SDC into `build/flow/handoff/`. doc/integration.rst describes them.
   north and south die edges; the straps themselves lie in its obstruction.
 - The holds phase that kills the bank write-enable mutant reaches banks 1, 2
   and 3, not bank 0, and its pause points rest on the pipeline's latencies.
-- Surviving mutants (commit 749ec37 and run P6): the reset value of the
+- Surviving mutants (run P7): the reset value of the
   registered equalizer hold and the update condition of the output read bin
   change only cycle timing; the despread index hold needs a hold during a
   despread, which the ordering rules prevent; the pilot queue's entry_valid
