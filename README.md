@@ -82,8 +82,6 @@ and the SDC into `build/flow/handoff/`. doc/integration.rst describes them.
 
 ## Known weaknesses
 
-- The LEF abstract has VDD and VSS pins only where the M9 straps meet the
-  north and south die edges; the straps themselves lie in its obstruction.
 - The holds phase that kills the bank write-enable mutant reaches banks 1, 2
   and 3, not bank 0, and its pause points rest on the pipeline's latencies.
 - Surviving mutants (run P7): the reset value of the
