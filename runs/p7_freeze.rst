@@ -41,3 +41,11 @@ beside run P7) and then ``make gds``. Its synthesized netlist and its final
 DEF, date line aside, are identical to those of run P7's build, with the same
 final slack (setup +44.2 ps at SS and hold +5.6 ps at FF in the flow's own
 extraction).
+
+More DRC windows
+================
+
+The DRC check runs the deck on 128 of the die's 640 windows, drawn by seed.
+Three more draws on P7's layout (``--only drc --seed 2``, ``3`` and ``4``)
+passed with no judged marker; the draws may overlap, and no draw covered
+every window.

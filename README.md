@@ -63,7 +63,7 @@ mutants'.
 | Outline | 1.6:1, 53% starting utilization | core 306.7 x 191.7 um, 53.0% at floorplan, 56.8% final | run P6 | met |
 | Pins | streams south in the neighbours' order, APB north, clocks, reset and scan west | as required | floorplan check in CI | met |
 | Layers | signals M1 to M7, power M8 and M9 | as required, no router violation | sign-off routing | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers (deck on 128 of 640 windows) | sign-off drc | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers (deck on 128 of 640 windows; three more draws also clean) | sign-off drc | met |
 | LVS | clean | clean (metal and vias traced to the cells' pins; SRAMs as LEF black boxes) | sign-off lvs | met |
 | Static IR drop | within 2% per rail | 1.67% VDD, 1.60% VSS at the bump feed points | sign-off ir | met |
 | SLVT share | at most 28% of cells | 7.9% | `make check-slvt` | met |
@@ -96,7 +96,8 @@ and the SDC into `build/flow/handoff/`. doc/integration.rst describes them.
   indices address 3-entry arrays.
 - About 12,600 inverters stand behind the QN-only flops, because registers
   keep their polarity for the equivalence proofs.
-- DRC ran on a sample of 128 of the die's 640 windows.
+- DRC runs on 128 of the die's 640 windows a draw; four draws (run P7 and
+  seeds 2 to 4) found no judged marker, but may overlap.
 - The bench does not cover a STATUS clear in the cycle of an event, HOLD_LONG
   at its exact boundary, counter wrap, a double ECC error in tone bits,
   unaligned addresses, scan mode, exact UPDATES and DROPS values, or
