@@ -437,13 +437,19 @@ enable is ``scan_en``.
 8.1 Outline
 -----------
 
-The outline is derived from the synthesis. With the cell area A and the macro
+The outline was derived from the synthesis. With the cell area A and the macro
 area of 22,890 um2, the core area is (A + 22,890) / 0.53, and the die is 1.6
 times as wide as it is high. The plan's A of about 8,300 um2 gave a core of
 about 307 x 192 um. The first synthesis (run P1) gave A = 11,339 um2 and a
-core of 321.4 x 200.9 um. With two lanes (run P5) the floorplan reads
-A = 8,290 um2 from the netlist and sets a core of 306.7 x 191.7 um. The long
-edge is south.
+core of 321.4 x 200.9 um. With two lanes (run P5) the netlist gave
+A = 8,290 um2 and a core of 306.7 x 191.7 um. The long edge is south.
+
+The outline was frozen with the RTL at that figure. The floorplan sets a core
+of 306.72 x 191.70 um inside a margin of 2.16 um, which is a whole number of
+rows, sites and M4 tracks, so the die is 311.04 x 196.02 um (60,970 um2). A
+later netlist keeps the die, the macros and every pin. The floorplan prints
+its starting utilization, and the floorplan check holds it within one point
+of 53%.
 
 8.2 Macros
 ----------

@@ -31,10 +31,14 @@ if {[string trim $setup_report] ne ""} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core margin is a whole number of rows, sites and M4 tracks.
-set utilization  0.53
-set aspect       1.6
+# Outline frozen with the RTL. The specification's floorplan section derives
+# it from the synthesized area at 53% and 1.6:1; the margin is a whole number
+# of rows, sites and M4 tracks.
+set core_width   306.72
+set core_height  191.70
 set core_margin  2.16
+set die_width    [expr {$core_width + 2 * $core_margin}]
+set die_height   [expr {$core_height + 2 * $core_margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -57,15 +61,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
           $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: starting utilization %.2f%%" [expr {100.0 * $start_utilization}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -42,6 +42,7 @@ proc overlaps {a b} {
 
 # Targets of the specification
 set target_utilization 0.53
+set utilization_margin 0.01
 set target_aspect      1.6
 set macro_grid         0.048
 set macro_halo         2.0
@@ -77,8 +78,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {$stage eq "floorplan"} {
-    judge [expr {abs($utilization - $target_utilization) < 0.01}] \
-        [format "utilization at floorplan %.1f%%" [expr {100 * $utilization}]]
+    # The outline is frozen, so this holds each new netlist to the
+    # specification's starting utilization within one point.
+    judge [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+        [format "starting utilization %.2f%% of the frozen core, target %.0f%% +- %.0f" \
+             [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]
 } else {
     puts [format "NOTE  utilization after placement %.1f%%" [expr {100 * $utilization}]]
 }

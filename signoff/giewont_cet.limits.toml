@@ -89,3 +89,10 @@ max = 34
 [[goal]]
 figure = "bench_stall_cycles"
 max = 50000
+
+# Outline at RTL freeze: 311.04 x 196.02 um, 53% starting utilization at 1.6:1
+
+[[goal]]
+figure = "die_area_um2"
+min = 60960
+max = 60980
