@@ -1,16 +1,49 @@
 ==============================
-Giewont-CET Power Feed Model
+Giewont-CET Power
 ==============================
 
-Giewont-CET takes its supply from the bumps of the die above it. The block
-itself has no pads, so its static drop is analysed with a model of the bumps
-placed over its own M9 straps. The model follows the Channel Tracker
-specification, section 8.4, and is written for sign-off by
-``scripts/power_sources.tcl`` (``make power-sources``) into
-``signoff/power_sources.toml``.
+Giewont-CET draws most of its power in its eight SRAMs, whose views are
+typical-only and whose access power is given by the Channel Tracker
+specification, section 8.4, as estimates. The block takes its supply from the
+bumps of the die above it. It has no pads, so its static drop is analysed with
+a model of the bumps placed over its own M9 straps.
 
-1. Bump array
+1. Workload power
+=================
+
+Power is measured by the sign-off power check on the routed layout at the
+typical corner, mode func, with the activity of the bench's workload run
+(``+test=workload``, 43.3 us at 1.06 GHz and 125 MHz). The activity comes from
+a simulation without cell delays, so glitch power is left out. The split is
+listed in the following table, from run P7 (commit aa68c60).
+
+==========================================  ==========  ====================================
+Part                                        Power (mW)  Source
+==========================================  ==========  ====================================
+Clock tree (buffers, clock gates, wires)    9.92        sign-off power, clock group
+Registers                                   7.89        sign-off power, sequential group
+Logic                                       6.38        sign-off power, combinational group
+SRAMs, Liberty views                        24.03       per-instance power, 3.0 mW each
+SRAMs, specification's estimates            23.50       4 x 4.0 + 3 x 2.0 + 1.5 mW
+Total at sign-off                           71.72       sign-off power
+Leakage, included above                     1.19        1.03 of it in the SRAMs' views
+==========================================  ==========  ====================================
+
+Sign-off adds the estimates to whatever the SRAMs' Liberty views state. The
+views of these generated memories give a fixed 2.86 mW of internal power for
+each instance, whatever its access rate, so the sum counts the memories
+twice in part. With the SRAMs at the specification's estimates alone, the
+workload power is 71.72 - 24.03 = 47.70 mW, of which 23.50 mW are the SRAMs
+and 24.20 mW the standard cells. Both figures rest on the typical-only SRAM
+views and are estimates. The drop analysis below uses the sign-off figure,
+which is the larger.
+
+2. Bump array
 =============
+
+The bump model follows the Channel Tracker specification, section 8.4, and is
+written by ``scripts/power_sources.tcl`` (``make power-sources``) into
+``signoff/power_sources.toml``.
 
 Each rail has its own square grid of bumps at a 50 um pitch. The VSS grid is
 offset from the VDD grid by half a pitch in x and in y, so the two rails
@@ -40,7 +73,7 @@ Nearest bump of the other rail          35.4 um
 Origin                                  VDD bump at the die centre
 ======================================  ==============
 
-2. Feed points
+3. Feed points
 ==============
 
 A pad joins every M9 strap of its net that it covers, over the whole length
@@ -56,7 +89,7 @@ a pad with no feed point. The script fails on such a pad and writes no
 sources, because the sign-off drop would then rest on a pad that is not
 connected.
 
-3. Result on the placed layout
+4. Result on the placed layout
 ==============================
 
 The script was run on the placed layout of run P5 (``3_3_place.def``) with a
@@ -77,7 +110,7 @@ an estimate. A bump array shifted under the block leaves some macros under
 pads of one net only, and their current for the other net then reaches a pad
 through the M8 mesh (Channel Tracker specification, section 8.4).
 
-4. Use in sign-off
+5. Use in sign-off
 ==================
 
 ``signoff/power_sources.toml`` holds the ``[power]`` sources table and is
