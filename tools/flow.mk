@@ -170,12 +170,18 @@ check-floorplan: $(FLOW_BUILD)/2_4_pdn.odb $(FLOW_BUILD)/3_3_place.odb
 
 # The check must fail on a layout with one macro turned.
 .PHONY: check-floorplan-fails
-check-floorplan-fails: $(FLOW_BUILD)/3_3_place.odb
+check-floorplan-fails: $(FLOW_BUILD)/2_4_pdn.odb $(FLOW_BUILD)/3_3_place.odb
 	sed -f tests/cases/rotated_macro.sed $(FLOW_BUILD)/3_3_place.def > $(FLOW_BUILD)/rotated_macro.def
 	! cmp -s $(FLOW_BUILD)/3_3_place.def $(FLOW_BUILD)/rotated_macro.def
 	if ($(call CHECK_FLOORPLAN,placed,$(FLOW_BUILD)/rotated_macro.def,$(FLOW_BUILD)/check_rotated.log)) \
 	    > /dev/null; then echo "check_floorplan passed a turned macro"; false; \
 	    else grep "^FAIL" $(FLOW_BUILD)/check_rotated.log; echo "check_floorplan fails on it, as it must"; fi
+
+# And on a floorplan whose netlist holds more area than the frozen core was set for.
+	sed -f tests/cases/larger_macro.sed $(FLOW_BUILD)/2_4_pdn.def > $(FLOW_BUILD)/larger_macro.def
+	if ($(call CHECK_FLOORPLAN,floorplan,$(FLOW_BUILD)/larger_macro.def,$(FLOW_BUILD)/check_larger.log)) \
+	    > /dev/null; then echo "check_floorplan passed a netlist too large for the core"; false; \
+	    else grep "^FAIL  starting utilization" $(FLOW_BUILD)/check_larger.log; echo "check_floorplan fails on it, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Early sign-off and the CI flow
