@@ -188,7 +188,7 @@ Address  Name          Access  Fields                                           
 0x024    SYMBOLS       RO      output passes completed                               live
 0x028    UPDATES       RO      update passes completed                               live
 0x02C    DROPS         RO      update passes dropped                                 live
-0x030    ECC_COUNT     RO      single-bit errors corrected                           live
+0x030    ECC_COUNT     RO      tone buffer words with a single-bit error             live
 0x040    PILOT_BIN0    RW      9:0 PILOT_BIN[0], 25:16 PILOT_BIN[1]                  packet
 \...     \...          RW      register r holds entries 2r and 2r + 1                packet
 0x05C    PILOT_BIN7    RW      9:0 PILOT_BIN[14], 25:16 PILOT_BIN[15]                packet
@@ -202,10 +202,23 @@ Reset values are in parentheses. NLTF codes 0, 1, 2 and 3 give N_LTF of 1, 2,
 334, 400, 468, 556, 624, 690, 758, 798, 866, 932 and 1000, in entry order.
 FF_TABLE[i] resets to 16i. The counters wrap at 2^32.
 
-ECC_INJECT MODE 1 flips codeword bit BIT0 of the next tone buffer write, and
-MODE 2 or 3 flips BIT0 and BIT1. The register returns to 0 when the write has
-happened. Bits 0 to 23 of a codeword are the tone, 24 to 31 the tag and 32 to
-38 the check bits. A BIT0 or BIT1 above 38 flips nothing.
+ECC_INJECT MODE 1 flips codeword bit BIT0 of one tone buffer write, and MODE 2
+or 3 flips BIT0 and BIT1. Each beat of a data symbol is one buffer write,
+stored on a ``clk`` edge a few cycles after its handshake, and a register
+write takes effect on one ``clk`` edge inside its APB access. The flip goes
+into the first buffer write stored on a later edge than the register write,
+and the register reads 0 from the edge that stores it. Each write with a
+nonzero MODE is applied exactly once. A later write replaces an injection that
+is still pending, and a write of MODE 0 cancels it. Bits 0 to 23 of a codeword
+are the tone, 24 to 31 the tag and 32 to 38 the check bits. A BIT0 or BIT1
+above 38 flips nothing.
+
+ECC_COUNT counts the tone buffer words read with a correctable single-bit
+error. A word is counted once, at the read of the output pass, which reads
+every bin of a data symbol (data, pilot and null) for both antennas. The
+update pass reads the data bins again, and its read of such a word sets
+ECC_SINGLE but is not counted. A word with a double error is not counted, nor
+is a word of a symbol that is abandoned before its output.
 
 4.3 Status bits
 ---------------
@@ -282,5 +295,10 @@ Configuration write against a running packet   a write completed on APB before t
                                                is free
 APB access against a core reset                section 5.1
 STATUS clear against a new event               the event wins, the bit stays set
-ECC_INJECT against a buffer write              the flip applies to the first write after the register write
+ECC_INJECT write against a buffer write        the buffer write stored on the edge of the register write takes any
+                                               injection pending before that edge, and the register write is kept
+                                               for the next buffer write
+Two ECC_INJECT writes before a buffer write    the later write replaces the earlier one
+Output and update reads of one word            each read sets the status bits that it finds, and ECC_COUNT rises
+                                               once, at the output read
 =============================================  ====================================================================

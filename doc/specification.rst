@@ -389,11 +389,12 @@ another bank.
 
 A tone buffer word is a (39,32) Hsiao SECDED code over the 24-bit tone and an
 8-bit symbol tag (d mod 256). Data bits 0 to 23 hold the tone, 24 to 31 the
-tag, and bits 32 to 38 the check bits. A single-bit error is corrected and
-counted. A double error leaves the data bits as read and sets the sticky
-status bit ECC_DOUBLE. A read whose tag differs from the pass's symbol sets
-TAG_ERROR. The ECC_INJECT register flips one or two chosen codeword bits of
-the next buffer write, so the decoder is tested from the ports.
+tag, and bits 32 to 38 the check bits. A single-bit error is corrected on
+every read, and the word is counted once, at the output pass's read. A double
+error leaves the data bits as read and sets the sticky status bit ECC_DOUBLE.
+A read whose tag differs from the pass's symbol sets TAG_ERROR. The
+ECC_INJECT register flips one or two chosen codeword bits of the next buffer
+write, so the decoder is tested from the ports.
 
 6. Memories
 ===========

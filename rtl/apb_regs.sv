@@ -404,7 +404,7 @@ module apb_regs
     end
   end
 
-  // Error injection, cleared once applied; a register write on the same edge wins
+  // An injection clears on the edge that applies it, unless a write lands there
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_mode <= 2'd0;

@@ -291,18 +291,24 @@ module pass_seq
         flush_pending <= 1'b0;
       end
       if (done_now) begin
-        gain_ready[solve_buffer] <= 1'b1;
-        solve_pending            <= 1'b0;
+        solve_pending <= 1'b0;
       end
-      if (arrival_start) begin
-        gain_ready[a_ptr] <= 1'b0;
+      for (int b = 0; b < 3; b++) begin
+        if (done_now && solve_buffer == 2'(b)) begin
+          gain_ready[b] <= 1'b1;
+        end
+        if (arrival_start && a_ptr == 2'(b)) begin
+          gain_ready[b] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (done_now) begin
-      gain_store[solve_buffer] <= {gain1, gain0};
+    for (int b = 0; b < 3; b++) begin
+      if (done_now && solve_buffer == 2'(b)) begin
+        gain_store[b] <= {gain1, gain0};
+      end
     end
   end
 

@@ -48,16 +48,16 @@ module tone_store (
   logic [38:0] codeword;
   logic [38:0] flip;
   logic        inject;
-  logic        inject_spent;
 
   secded_encode u_encode (
     .data     ({write_tag, write_tone}),
     .codeword (codeword)
   );
 
-  // ECC_INJECT clears a cycle or more after the pulse, so one injection is
-  // allowed per register write until the mode reads back zero.
-  assign inject = write_valid && !hold && ecc_mode != 2'd0 && !inject_spent;
+  // Reported in the cycle of the write, so the register map clears the mode
+  // on the edge that takes the flipped word and never applies it twice.
+  assign inject      = write_valid && !hold && ecc_mode != 2'd0;
+  assign ecc_applied = inject;
 
   // A bit number above 38 shifts the one out and flips nothing
   always_comb begin
@@ -66,20 +66,6 @@ module tone_store (
       flip = 39'd1 << ecc_bit0;
       if (ecc_mode[1]) begin
         flip = flip ^ (39'd1 << ecc_bit1);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      inject_spent <= 1'b0;
-      ecc_applied  <= 1'b0;
-    end else begin
-      ecc_applied <= inject;
-      if (inject) begin
-        inject_spent <= 1'b1;
-      end else if (ecc_mode == 2'd0) begin
-        inject_spent <= 1'b0;
       end
     end
   end
@@ -217,36 +203,24 @@ module tone_store (
   // Status
   // --------------------------------------------------------------------------
 
-  logic       o_check;
-  logic       u_check;
-  logic [2:0] corrections;
-  logic [3:0] corrections_total;
+  logic o_check;
+  logic u_check;
 
   assign o_check = o_valid[3] && !hold;
   assign u_check = u_valid[3] && !hold;
 
-  assign corrections_total = 4'(corrections) + 4'(o_check && o_single) + 4'(u_check && u_single);
-
-  // Two corrections in one cycle leave a count that drains one a cycle
+  // Only the output pass counts a correction, as it reads every word once
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_single    <= 1'b0;
       ecc_double    <= 1'b0;
       tag_error     <= 1'b0;
       ecc_corrected <= 1'b0;
-      corrections   <= 3'd0;
     end else begin
       ecc_single    <= (o_check && o_single) || (u_check && u_single);
       ecc_double    <= (o_check && o_double) || (u_check && u_double);
       tag_error     <= (o_check && o_data[31:24] != o_tag[3]) || (u_check && u_data[31:24] != u_tag[3]);
-      ecc_corrected <= corrections_total != 4'd0;
-      if (corrections_total == 4'd0) begin
-        corrections <= 3'd0;
-      end else if (corrections_total > 4'd8) begin
-        corrections <= 3'd7;
-      end else begin
-        corrections <= 3'(corrections_total - 4'd1);
-      end
+      ecc_corrected <= o_check && o_single;
     end
   end
 
