@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Scan, reset, SLVT and bump checks of the design
+# checks.mk  Scan, reset, counter, SLVT and bump checks of the design
 # ============================================================================
 
 FLOW_BUILD   ?= $(BUILD)/flow
@@ -17,8 +17,9 @@ POWER_SOURCES  := signoff/power_sources.toml
 # Each check passes alone; its -fails twin runs it on a broken input from
 # tests/cases/ and passes only if the check fails there for that reason.
 .PHONY: checks checks-fail
-checks: check-scan check-reset check-slvt power-sources
-checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-bumps-fails
+checks: check-scan check-capture check-reset check-counters check-slvt power-sources
+checks-fail: check-scan-fails check-capture-fails check-reset-fails check-counters-fails check-slvt-fails \
+    check-bumps-fails
 
 # Expects the check to fail and its log to hold the pattern.
 EXPECT_FAIL = if ($(1)) > $(2) 2>&1; then cat $(2); echo "$(3) passed a broken input"; false; \
@@ -60,6 +61,31 @@ check-scan-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(CELL_MODELS)
 	    $(CHECKS_BUILD)/scan_broken.log,scan shift,^ +7 .*FAIL)
 
 # ----------------------------------------------------------------------------
+# Scan capture of traced registers
+# ----------------------------------------------------------------------------
+
+# The expected captures are traced on the placed netlist, which the
+# equivalence check proves against the RTL, so a later change to the logic
+# of a traced register shows as a mismatch on the routed one.
+CAPTURE_TRACED  := $(PLACED_NETLIST)
+LIBERTY_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CAPTURE_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_, \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+
+SCAN_CAPTURE = THREADS=$(THREADS) tools/scan_capture.sh $(1) $(CAPTURE_TRACED) $(CHAIN_REPORT) $(CELL_MODELS) $(2) \
+    $(CAPTURE_LIBERTY)
+
+.PHONY: check-capture check-capture-fails
+check-capture: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
+	$(call SCAN_CAPTURE,$(SCAN_NETLIST),$(CHECKS_BUILD)/capture)
+
+check-capture-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
+	python3 tests/cases/capture_inverted_d.py $(SCAN_NETLIST) $(CHECKS_BUILD)/inverted_d.v
+	@$(call EXPECT_FAIL,$(call SCAN_CAPTURE,$(CHECKS_BUILD)/inverted_d.v,$(CHECKS_BUILD)/capture_inverted), \
+	    $(CHECKS_BUILD)/capture_inverted.log,scan capture,^MISMATCH .*u_apb_regs\.track\[3\])
+
+# ----------------------------------------------------------------------------
 # Known control outputs after reset, four-state RTL simulation
 # ----------------------------------------------------------------------------
 
@@ -77,6 +103,24 @@ check-reset-fails: $(RTL_FILES) $(CELL_MODELS)
 	patch -s -p1 -d $(UNRESET) < tests/cases/unreset_eq_valid.patch
 	@$(call EXPECT_FAIL,$(call RESET_X,$(UNRESET),$(UNRESET)/work), \
 	    $(UNRESET).log,reset X check,m_eq_tvalid +[1-9])
+
+# ----------------------------------------------------------------------------
+# Counter wrap, unit simulation of the register block
+# ----------------------------------------------------------------------------
+
+COUNTER_WRAP  = THREADS=$(THREADS) tools/counter_wrap.sh
+SATURATING   := $(CHECKS_BUILD)/saturating_counter
+
+.PHONY: check-counters check-counters-fails
+check-counters: $(RTL_FILES)
+	$(COUNTER_WRAP) . $(CHECKS_BUILD)/counters
+
+check-counters-fails: $(RTL_FILES)
+	rm -rf $(SATURATING) && mkdir -p $(SATURATING)
+	cp -r rtl $(SATURATING)/rtl
+	patch -s -p1 -d $(SATURATING) < tests/cases/saturating_counter.patch
+	@$(call EXPECT_FAIL,$(COUNTER_WRAP) $(SATURATING) $(SATURATING)/work, \
+	    $(SATURATING).log,counter wrap,UPDATES read ffffffff .*after 2 events)
 
 # ----------------------------------------------------------------------------
 # Layout scripts: SLVT share and bump feed points
