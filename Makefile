@@ -28,20 +28,24 @@ bench:
 
 ci: bench ci-flow checks checks-fail check-floorplan-fails
 
-# Synthesis through GDS, the sign-off command, the design's own checks and
-# the hand-off views, in that order. Make stops at the first part that
-# fails; make -k goes on with the other parts and still fails.
-RECORD ?= 0
+# Synthesis through GDS and the hand-off views, the sign-off command, the
+# design's own checks and the read-back of the timing models, in that order.
+# The views come first because sign-off compares the committed ones with
+# them. Make stops at the first part that fails; make -k goes on with the
+# other parts and still fails.
+RECORD  ?= 0
+RELEASE ?= 0
 
 .PHONY: signoff signoff-run
-signoff: signoff-run .WAIT checks-final .WAIT views
+signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails
 
 .PHONY: checks-final
 checks-final:
 	$(MAKE) --no-print-directory checks checks-fail SCAN_STAGE=6_final
 
 signoff-run: gds power-sources
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) \
+	    $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 # ============================================================================
 # Layout picture for the README

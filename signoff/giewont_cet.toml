@@ -68,3 +68,19 @@ scheme = "qualified"
 from   = ["u_apb_regs.u_apb_slave.request_write", "u_apb_regs.u_apb_slave.request_index", "u_apb_regs.u_apb_slave.request_data"]
 to     = ["u_apb_regs.access_write", "u_apb_regs.access_index", "u_apb_regs.access_data"]
 reason = "access fields are held while the request is high and are taken on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Committed views, written by make views-commit
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/giewont_cet.lef"
+built     = "build/flow/handoff/giewont_cet.lef"
+
+[[rebuilt]]
+committed = "views/giewont_cet_SS.lib"
+built     = "build/flow/handoff/giewont_cet_SS.lib"
+
+[[rebuilt]]
+committed = "views/giewont_cet_FF.lib"
+built     = "build/flow/handoff/giewont_cet_FF.lib"
