@@ -14,6 +14,16 @@ LAYPNR_VIEWS := $(LAYPNR) --allow LPN-0006
 views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).gds
 	@ls -l $(HANDOFF_DIR)
 
+# views/ holds copies of the abstract and the timing models for integration
+# without a build. Sign-off compares them with the views just built, so only
+# views-commit writes them, never views or signoff.
+COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+
 # ----------------------------------------------------------------------------
 # Timing model and parasitics, one session a corner
 # ----------------------------------------------------------------------------
@@ -46,3 +56,42 @@ $(HANDOFF_DIR)/$(TOP).gds: $(call redo_if_changed,handoff_files) | $(FLOW_BUILD)
 	grep -q "^module $(TOP)\b" $(HANDOFF_DIR)/$(TOP).v || (rm -f $@; echo "$(TOP).v has no module $(TOP)"; false)
 	grep -aq "$(TOP)" $@ || (rm -f $@; echo "$(TOP).gds has no cell $(TOP)"; false)
 	$(call record_inputs,handoff_files)
+
+# ----------------------------------------------------------------------------
+# Timing models read back against the routed block
+# ----------------------------------------------------------------------------
+
+# Port slacks of the routed block come from OpenROAD on its netlist and SPEF,
+# one corner a session. Each model is then timed in a top with the same
+# constraints and compared port by port.
+MODELS_BUILD := $(BUILD)/models
+
+$(MODELS_BUILD)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(FLOW_BUILD)/6_final.odb scripts/port_slack.tcl \
+        flow/flow.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) MODEL_CORNER=$* FLAT_NETLIST=$(FLOW_BUILD)/6_final.v FLAT_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	    SLACK_FILE=$@.part openroad -no_splash -no_init -exit scripts/port_slack.tcl > $(MODELS_BUILD)/flat_$*.log 2>&1 \
+	    || (grep -E "^(FAIL|Error|\[ERROR)" $(MODELS_BUILD)/flat_$*.log || tail -20 $(MODELS_BUILD)/flat_$*.log; \
+	        rm -f $@.part; false)
+	@grep -h "^Port slacks" $(MODELS_BUILD)/flat_$*.log
+	mv $@.part $@
+
+# $(call CHECK_MODEL,CORNER,LIBERTY,LOG)
+CHECK_MODEL = $(LAYOUT_ENV) MODEL_CORNER=$(1) MODEL_LIB=$(2) MODEL_LEF=$(HANDOFF_DIR)/$(TOP).lef \
+    SLACK_FILE=$(MODELS_BUILD)/flat_$(1).tsv openroad -no_splash -no_init -exit scripts/check_models.tcl > $(3) 2>&1; \
+    status=$$?; grep -E -v "^\[(INFO|WARNING)" $(3); exit $$status
+
+.PHONY: check-models check-models-fails
+check-models: $(foreach corner,$(VIEW_CORNERS),$(MODELS_BUILD)/flat_$(corner).tsv)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    ($(call CHECK_MODEL,$$corner,$(HANDOFF_DIR)/$(TOP)_$$corner.lib,$(MODELS_BUILD)/check_$$corner.log)) || status=1; \
+	done; exit $$status
+
+# The check must fail on an FF model that has lost the hold arc of
+# m_eq_tready.
+DROPPED_ARC := $(MODELS_BUILD)/dropped_arc_FF.lib
+
+check-models-fails: $(MODELS_BUILD)/flat_FF.tsv
+	python3 tests/cases/drop_timing_group.py $(HANDOFF_DIR)/$(TOP)_FF.lib $(DROPPED_ARC) m_eq_tready hold_rising
+	@$(call EXPECT_FAIL,$(call CHECK_MODEL,FF,$(DROPPED_ARC),$(MODELS_BUILD)/check_dropped_arc.log), \
+	    $(MODELS_BUILD)/check_dropped_arc.out,model read-back,^FAIL +m_eq_tready has no hold arc)
