@@ -57,3 +57,11 @@ PICTURE_DEF ?= $(BUILD)/flow/6_final.def
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout.png \
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture.tcl
+
+# ============================================================================
+# Pin tables of the integration notes
+# ============================================================================
+
+.PHONY: pin-tables
+pin-tables: $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/pin_tables.py $(TOP) $< doc/integration.rst

@@ -23,3 +23,5 @@ P7     aa68c60     GDS           53,787          +48.7     0         +6.2     0 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
 P4 rebuilt the power grid under the netlist of P3 and judged it by the
 router's figures and a drop estimate; it has no sign-off run of its own.
+The worst endpoints of run P7's layout, by class, and its clock insertion by
+stage are recorded in p7_timing_paths.rst (``make timing-record``).
