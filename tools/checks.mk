@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Scan, reset, counter, SLVT and bump checks of the design
+# checks.mk  Own checks of the design and the timing record
 # ============================================================================
 
 FLOW_BUILD   ?= $(BUILD)/flow
@@ -152,3 +152,42 @@ check-bumps-fails: $(FLOW_BUILD)/3_3_place.odb
 	python3 tests/cases/strap_gap.py $(PLACED_DEF) $(CHECKS_BUILD)/strap_gap.def
 	@$(call EXPECT_FAIL,$(call LAYOUT_CHECK,scripts/power_sources.tcl,$(CHECKS_BUILD)/strap_gap.def,$(CHECKS_BUILD)/strap_gap.log, \
 	    SOURCES_FILE=$(CHECKS_BUILD)/strap_gap.toml),$(CHECKS_BUILD)/strap_gap.out,bump model,^FAIL .*no M9 strap)
+
+# ----------------------------------------------------------------------------
+# Timing record of the signed-off layout
+# ----------------------------------------------------------------------------
+
+# The final DEF of FLOW_BUILD with the sign-off run's parasitics, one corner a
+# session: setup at SS, hold at FF. Another run's layout is given by its
+# folders, for example FLOW_BUILD=/path/flow SIGNOFF_SPEF_DIR=/path/parasitics.
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+TIMING_RECORD    := $(CHECKS_BUILD)/timing
+
+TIMING_SESSION = $(CHECKS_ENV) TIMING_CORNER=$(1) TIMING_MODE=func TIMING_SPEF=$(SIGNOFF_SPEF_DIR)/$(1).spef \
+    RECORD_DIR=$(2) $(3) openroad -no_splash -no_init -exit scripts/timing_record.tcl > $(2).log 2>&1; \
+    status=$$?; grep -E "^(PASS|FAIL|\[ERROR|Error)" $(2).log; exit $$status
+
+.PHONY: timing-record timing-record-fails
+timing-record: $(FLOW_BUILD)/6_final.def $(SIGNOFF_SPEF_DIR)/SS.spef $(SIGNOFF_SPEF_DIR)/FF.spef
+	@mkdir -p $(TIMING_RECORD)
+	@$(call TIMING_SESSION,SS,$(TIMING_RECORD)/SS)
+	@$(call TIMING_SESSION,FF,$(TIMING_RECORD)/FF)
+	@cat $(TIMING_RECORD)/SS/record.txt $(TIMING_RECORD)/FF/record.txt
+
+# Reads the kept SS reports again, once with a line that the timer does not
+# print and once without the clock trunk.
+TIMING_DAMAGED := $(TIMING_RECORD)/damaged
+
+timing-record-fails:
+	@test -f $(TIMING_RECORD)/SS/figures.rpt || (echo "no kept SS reports: run make timing-record first"; false)
+	rm -rf $(TIMING_DAMAGED) && mkdir -p $(TIMING_DAMAGED)
+	cp -r $(TIMING_RECORD)/SS $(TIMING_DAMAGED)/unknown_line
+	sed -i -f tests/cases/timing_unknown_line.sed $(TIMING_DAMAGED)/unknown_line/worst.rpt
+	! cmp -s $(TIMING_RECORD)/SS/worst.rpt $(TIMING_DAMAGED)/unknown_line/worst.rpt
+	@$(call EXPECT_FAIL,$(call TIMING_SESSION,SS,$(TIMING_DAMAGED)/unknown_line_record,RECORD_FROM=$(TIMING_DAMAGED)/unknown_line), \
+	    $(TIMING_DAMAGED)/unknown_line.out,timing record,^FAIL .*worst.rpt line [0-9]+ is not understood)
+	cp -r $(TIMING_RECORD)/SS $(TIMING_DAMAGED)/no_trunk
+	sed -i -f tests/cases/timing_no_trunk.sed $(TIMING_DAMAGED)/no_trunk/figures.rpt
+	! cmp -s $(TIMING_RECORD)/SS/figures.rpt $(TIMING_DAMAGED)/no_trunk/figures.rpt
+	@$(call EXPECT_FAIL,$(call TIMING_SESSION,SS,$(TIMING_DAMAGED)/no_trunk_record,RECORD_FROM=$(TIMING_DAMAGED)/no_trunk), \
+	    $(TIMING_DAMAGED)/no_trunk.out,timing record,^FAIL .*no trunk buffer)
