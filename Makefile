@@ -29,15 +29,15 @@ bench:
 ci: bench ci-flow checks checks-fail check-floorplan-fails
 
 # Synthesis through GDS and the hand-off views, the sign-off command, the
-# design's own checks and the read-back of the timing models, in that order.
-# The views come first because sign-off compares the committed ones with
-# them. Make stops at the first part that fails; make -k goes on with the
-# other parts and still fails.
+# design's own checks, the read-back of the timing models and the timing
+# record, in that order. The views come first because sign-off compares the
+# committed ones with them. Make stops at the first part that fails; make -k
+# goes on with the other parts and still fails.
 RECORD  ?= 0
 RELEASE ?= 0
 
 .PHONY: signoff signoff-run
-signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails
+signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails .WAIT timing-record
 
 .PHONY: checks-final
 checks-final:
