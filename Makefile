@@ -26,7 +26,12 @@ CI_CHECKS      := lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
-ci: bench ci-flow checks checks-fail check-floorplan-fails
+# Each part in a make of its own, so that the checks see the signatures that
+# the flow has just written and do not build the layout again.
+ci:
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory checks checks-fail check-floorplan-fails
 
 # Synthesis through GDS and the hand-off views, the sign-off command, the
 # design's own checks, the read-back of the timing models and the timing
