@@ -18,10 +18,13 @@ P4     3bb1e51     grid (P3)     66,786          +15.2     0         +3.5     0 
 P5     6038058     GDS           53,787          +36.3     0         +7.7     0         0      10,284          56.7%   p5_two_lanes.rst
 P6     2948168     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p6_signoff.rst
 P7     aa68c60     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p7_freeze.rst
+P8     eea2501     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p8_review_fixes.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
 P4 rebuilt the power grid under the netlist of P3 and judged it by the
 router's figures and a drop estimate; it has no sign-off run of its own.
-The worst endpoints of run P7's layout, by class, and its clock insertion by
-stage are recorded in p7_timing_paths.rst (``make timing-record``).
+The worst endpoints of the layouts of runs P7 and P8, by class, and their
+clock insertion by stage are recorded in p7_timing_paths.rst and
+p8_timing_paths.rst (``make timing-record``, part of ``make signoff`` from
+run P8 on).
