@@ -15,26 +15,26 @@ Power is measured by the sign-off power check on the routed layout at the
 typical corner, mode func, with the activity of the bench's workload run
 (``+test=workload``, 43.3 us at 1.06 GHz and 125 MHz). The activity comes from
 a simulation without cell delays, so glitch power is left out. The split is
-listed in the following table, from run P7 (commit aa68c60).
+listed in the following table, from run P8 (commit eea2501).
 
 ==========================================  ==========  ====================================
 Part                                        Power (mW)  Source
 ==========================================  ==========  ====================================
-Clock tree (buffers, clock gates, wires)    9.92        sign-off power, clock group
-Registers                                   7.89        sign-off power, sequential group
-Logic                                       6.38        sign-off power, combinational group
-SRAMs, Liberty views                        24.03       per-instance power, 3.0 mW each
+Clock tree (buffers, clock gates, wires)    9.70        sign-off power, clock group
+Registers                                   7.68        sign-off power, sequential group
+Logic                                       6.24        sign-off power, combinational group
+SRAMs, Liberty views                        24.02       per-instance power, 3.0 mW each
 SRAMs, specification's estimates            23.50       4 x 4.0 + 3 x 2.0 + 1.5 mW
-Total at sign-off                           71.72       sign-off power
-Leakage, included above                     1.19        1.03 of it in the SRAMs' views
+Total at sign-off                           71.15       sign-off power
+Leakage, included above                     1.18        1.03 of it in the SRAMs' views
 ==========================================  ==========  ====================================
 
 Sign-off adds the estimates to whatever the SRAMs' Liberty views state. The
 views of these generated memories give a fixed 2.86 mW of internal power for
 each instance, whatever its access rate, so the sum counts the memories
 twice in part. With the SRAMs at the specification's estimates alone, the
-workload power is 71.72 - 24.03 = 47.70 mW, of which 23.50 mW are the SRAMs
-and 24.20 mW the standard cells. Both figures rest on the typical-only SRAM
+workload power is 71.15 - 24.02 = 47.13 mW, of which 23.50 mW are the SRAMs
+and 23.63 mW the standard cells. Both figures rest on the typical-only SRAM
 views and are estimates. The drop analysis below uses the sign-off figure,
 which is the larger.
 
@@ -92,7 +92,7 @@ connected.
 4. Result on the placed layout
 ==============================
 
-The script was run on the placed layout of run P5 (``3_3_place.def``) with a
+The script was run on the placed layouts of runs P5 and P8 (``3_3_place.def``), with a
 die of 311.0 x 196.0 um. Its result is listed in the following table.
 
 ======  ====  ===========  ===========================
