@@ -74,7 +74,7 @@
       "+test=errors",
       "+test=pilots",
       "+test=long",
-      "+test=holds"
+      "+test=holds +lanes=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,6 +89,10 @@ module giewont_cet_tb;
   localparam int STALL_RUN_LIMIT  = 50000;
   localparam int PROGRESS_LIMIT   = 40000;
 
+  // Cycles an update may still run after its last point: the last bins
+  // without data and the write-back, with margin
+  localparam int UPDATE_TAIL      = 200;
+
   string     test_name;
   int        seed;
   int        lanes;
@@ -159,9 +163,19 @@ module giewont_cet_tb;
   int           tone_meta_index;
   int           last_driven_packet;
 
+  // Tone stop: the driver waits before beat tone_stop_at of packet
+  // tone_stop_packet, and beat tone_force_last carries a stray tlast
+  int           tone_stop_packet;
+  int           tone_stop_at;
+  int           tone_force_last;
+  bit           tone_paused;
+  int           tone_taken_index;
+  realtime      tone_taken_time;
+
   // Scoreboard
   symbol_ref_t  score_queue[$];
   int           score_beat;
+  int           score_tone_base;
   int           next_g;
   longint       last_tone_cycle[int];
   longint       first_tone_cycle[int];
@@ -191,6 +205,11 @@ module giewont_cet_tb;
   int           point_gap_max;
   int           point_pause_at;
   int           point_pause_length;
+  int           point_pause_slots[$];
+  bit           point_pause_rotate;
+  longint       last_point_of[int];
+  int           hold_packet;
+  int           bank_holds[4];
   longint       point_gap_last;
   bit           late_tlast_pending;
   longint       last_point_cycle;
@@ -209,6 +228,8 @@ module giewont_cet_tb;
   int           sink_end_phase;
   int           sink_end_length;
   longint       sink_end_symbol;
+  int           sink_exact;
+  int           sink_exact_left;
 
   // Core reset tracking
   bit           reset_pending;
@@ -224,6 +245,23 @@ module giewont_cet_tb;
   bit           data_since_group;
   int           groups_after_data;
   int           cuts_since_reset;
+  longint       data_since_reset;
+
+  // HE-LTF despread windows: from the third beat of a group's first symbol,
+  // which the input skid takes only once the group has started, to the
+  // last beat of the data symbol after the group
+  bit           despread_open;
+  longint       despread_opened;
+  int           despread_windows;
+  bit           group_watch;
+  bit           group_reading;
+  longint       group_watch_queue[$];
+  int           group_counts_checked;
+
+  // Output beats whose buffer word may hold a flipped double error, by
+  // packet and tone index, and the beats where the flip was seen
+  logic [23:0]  flip_watch[longint];
+  bit           flip_seen[longint];
 
   // Register image as written
   logic [31:0]  shadow[32];
@@ -349,6 +387,8 @@ module giewont_cet_tb;
     symbol_ref_t  r;
     cet_packet    p;
     logic [151:0] expected_beat;
+    logic [151:0] flipped_beat;
+    longint       flip_key;
 
     // R0 samples rst_n low first and R1 samples it high again
     if (!rst_n && rst_n_sampled) begin
@@ -372,6 +412,14 @@ module giewont_cet_tb;
     if (cycle == reset_r0 + 2) begin
       score_queue.delete();
       score_beat = 0;
+      despread_open = 0;
+    end
+
+    // Every earlier data symbol has left before a group despreads, so no
+    // equalizer hold can reach the despread
+    if (despread_open && cycle > despread_opened && init_done && eq_valid_s === 1'b1) begin
+      fail($sformatf("m_eq_tvalid high %0d cycles into the despread of an HE-LTF group", cycle - despread_opened));
+      despread_open = 0;
     end
 
     // Outputs are known once reset has acted
@@ -426,6 +474,28 @@ module giewont_cet_tb;
           expected_beat = '0;
         end else
           expected_beat = p.expected[idx];
+
+        // A packet that may take either configuration is judged by the
+        // first beat where the two predictions differ
+        if (p.alt_rule != ALT_NONE && idx < p.alternative.size()) begin
+          if (p.alt_chosen < 0 && p.alternative[idx] !== p.expected[idx]) begin
+            if (eq_data_s === p.alternative[idx]) p.alt_chosen = 1;
+            else if (eq_data_s === p.expected[idx]) p.alt_chosen = 0;
+          end
+          if (p.alt_chosen == 1) expected_beat = p.alternative[idx];
+        end
+
+        // Flipped buffer words show as the tone read with both bits flipped
+        if (score_beat == 0) score_tone_base = p.data_tone_base(r.d);
+        flip_key = (longint'(r.pkt) << 32) | longint'(score_tone_base + score_beat);
+        if (eq_data_s !== expected_beat && flip_watch.exists(flip_key)) begin
+          flipped_beat        = expected_beat;
+          flipped_beat[23:0]  = p.corrected_from(r.d, score_beat, p.tones[score_tone_base + score_beat] ^ flip_watch[flip_key]);
+          if (eq_data_s === flipped_beat) begin
+            flip_seen[flip_key] = 1;
+            expected_beat       = flipped_beat;
+          end
+        end
         if (eq_data_s !== expected_beat) begin
           mismatches++;
           if (mismatches <= 8)
@@ -471,7 +541,12 @@ module giewont_cet_tb;
         i   = tone_meta_index;
         sym = i / 2048;
         b   = i % 2048;
+        if (tone_meta_id == tone_stop_packet) begin
+          tone_taken_index = i;
+          tone_taken_time  = $realtime;
+        end
         if (i == 0) begin
+          despread_open = 0;
           pending_starts--;
           last_start_cycle = cycle;
           p.started        = 1;
@@ -487,6 +562,16 @@ module giewont_cet_tb;
           if (p.grid_zero) status_must[STATUS_GRID_ZERO] = 1'b1;
           last_driven_packet = p.id;
         end
+        if (b == 2 && sym < p.symbol_data.size() && p.symbol_data[sym] == 0 && p.symbol_index[sym] == 0
+            && !reset_pending) begin
+          if (eq_valid_s === 1'b1 && m_eq_tready !== 1'b1)
+            fail("an HE-LTF group started its despread with an output beat waiting");
+          despread_open   = 1;
+          despread_opened = cycle;
+          despread_windows++;
+          if (group_watch) group_watch_queue.push_back(data_since_reset);
+        end
+        if (b == 2047 && sym < p.symbol_data.size() && p.symbol_data[sym] == 1) despread_open = 0;
         if (b == 0 && sym < p.symbol_data.size()) begin
           p.symbol_first_cycle[sym] = cycle;
           if (p.symbol_data[sym] == 0 && p.symbol_index[sym] == 0 && data_since_group && !reset_pending) begin
@@ -503,6 +588,8 @@ module giewont_cet_tb;
           r.d         = p.symbol_index[sym];
           r.delay     = decoder_rng.range(p.decoder_delay_min, p.decoder_delay_max);
           r.threshold = decoder_rng.range(1, 1500);
+          if (p.decoder_mode == DECODER_BEHIND) r.delay = p.decoder_delay_min + (r.d * 7) % 16;
+          data_since_reset++;
           last_tone_cycle[g]  = cycle;
           first_tone_cycle[g] = p.symbol_first_cycle[sym];
           output_idle[g]      = score_queue.size() == 0;
@@ -582,13 +669,21 @@ module giewont_cet_tb;
         tone_wait(stall_rng.range(1, tone_gap_max));
         if (tone_abort) break;
       end
-      if (b == tone_sweep_beat) tone_wait((sym / tone_sweep_divide) % 8);
+      if (b == tone_sweep_beat) tone_wait((sym / tone_sweep_divide) % 16);
       if (b == tone_late_beat) tone_wait(tone_late_length);
       if (p.tone_fault.exists(sym)) begin
         if (p.tone_fault[sym] == TLAST_EARLY) last = b == 1900;
         if (p.tone_fault[sym] == TLAST_LATE)  last = 1'b0;
       end
       if (b == 0 && p.tone_fault.exists(sym - 1) && p.tone_fault[sym - 1] == TLAST_LATE) last = 1'b1;
+      while (id == tone_stop_packet && i >= tone_stop_at && !tone_abort) begin
+        tone_paused = 1;
+        @(negedge clk);
+        s_tone_tvalid = 1'b0;
+      end
+      tone_paused = 0;
+      if (tone_abort) break;
+      if (id == tone_stop_packet && i == tone_force_last) last = 1'b1;
       tone_beat(p.tones[i], last, i == 0, id, i, taken);
       if (!taken) break;
     end
@@ -623,6 +718,7 @@ module giewont_cet_tb;
       DECODER_EARLY:     return 1;
       DECODER_ONE_LATE:  return out_done_cycle.exists(r.g + 1) && cycle >= out_done_cycle[r.g + 1] + r.delay;
       DECODER_LOOKAHEAD: return out_beats.exists(r.g + 1) && out_beats[r.g + 1] >= r.threshold;
+      DECODER_BEHIND:    return out_first_cycle.exists(r.g + 1) && cycle >= out_first_cycle[r.g + 1] + r.delay;
       default:           return out_done_cycle.exists(r.g) && cycle >= out_done_cycle[r.g] + r.delay;
     endcase
   endfunction
@@ -636,6 +732,7 @@ module giewont_cet_tb;
       DECODER_EARLY:     return 1;
       DECODER_ONE_LATE:  return out_done_cycle.exists(r.g + 1);
       DECODER_LOOKAHEAD: return out_done_cycle.exists(r.g + 1);
+      DECODER_BEHIND:    return out_first_cycle.exists(r.g + 1);
       default:           return out_done_cycle.exists(r.g);
     endcase
   endfunction
@@ -665,6 +762,26 @@ module giewont_cet_tb;
     end
   endtask
 
+  // Derived from the stimulus: when the previous update had ended well
+  // before the output pass of d + 1 began, and the points of d were waiting,
+  // the update of d starts with that pass and reads each bin as soon as the
+  // pass has read it. Its first pause then raises the decoder hold on the
+  // cycle that would read the paused bin, and in an update without waits
+  // that cycle carries the write of the bin 5 (two lanes) or 9 (four lanes)
+  // bins back, which is due as the hold starts.
+  function automatic void count_bank_hold(cet_packet p, int m, symbol_ref_t r);
+    int read_bin = -1;
+    int write_bin;
+    for (int k = 0; k < 1024; k++)
+      if (p.slot[k] == m) read_bin = k;
+    write_bin = read_bin - (lanes == 4 ? 9 : 5);
+    if (write_bin >= 0 && p.kinds[write_bin] == 2 && p.decoder_mode == DECODER_EARLY
+        && point_pause_rotate && sink_mode == SINK_READY && point_gap_permille == 0
+        && last_point_of.exists(r.g - 1) && out_first_cycle.exists(r.g + 1)
+        && out_first_cycle[r.g + 1] >= last_point_of[r.g - 1] + UPDATE_TAIL)
+      bank_holds[write_bin % 4]++;
+  endfunction
+
   task automatic send_points(symbol_ref_t r);
     cet_packet p     = packets[r.pkt];
     int        fault = p.point_fault.exists(r.d) ? p.point_fault[r.d] : 0;
@@ -680,6 +797,11 @@ module giewont_cet_tb;
         if (decoder_flush) break;
       end
       if (m == point_pause_at + r.d % 4) point_wait(point_pause_length);
+      foreach (point_pause_slots[n])
+        if (m == point_pause_slots[n] && (!point_pause_rotate || n == r.d % point_pause_slots.size())) begin
+          if (r.pkt == hold_packet) count_bank_hold(p, m, r);
+          point_wait(point_pause_length);
+        end
       if (fault == TLAST_EARLY) last = m == count - 3;
       if (fault == TLAST_LATE)  last = 1'b0;
       if (fault == TUSER_STRAY && m == 5) user = 1'b1;
@@ -690,6 +812,7 @@ module giewont_cet_tb;
       point_beat(p.points[r.d * count + m], last, user, 0, taken);
       if (!taken) break;
       decoder_in_symbol = 1;
+      if (m == count - 1) last_point_of[r.g] = cycle;
     end
     if (fault == TLAST_LATE) late_tlast_pending = 1;
     decoder_in_symbol = 0;
@@ -747,6 +870,17 @@ module giewont_cet_tb;
       sink_end_length++;
     end
     if (cycle >= sink_stop_from && cycle < sink_stop_until) ready = 1'b0;
+
+    // Exactly sink_exact edges that see a beat offered and not taken
+    if (sink_exact > 0 && sink_exact_left == 0 && m_eq_tvalid === 1'b1) begin
+      sink_exact_left = sink_exact;
+      sink_exact      = 0;
+    end
+    if (sink_exact_left > 0) begin
+      if (m_eq_tvalid !== 1'b1) fail("m_eq_tvalid fell during an equalizer stop");
+      ready = 1'b0;
+      sink_exact_left--;
+    end
     sink_valid_seen = m_eq_tvalid === 1'b1;
     m_eq_tready     = ready;
   end
@@ -829,6 +963,25 @@ module giewont_cet_tb;
   // ==========================================================================
   // Register access helpers
   // ==========================================================================
+
+  // Stops the group watcher's reads, so that a swept access starts when the
+  // test calls it
+  task automatic apb_quiet();
+    group_watch = 0;
+    while (group_reading || apb_busy) @(negedge pclk);
+  endtask
+
+  // Waits for a falling edge of pclk that lies early in a clk cycle, so that
+  // an access started there meets the clk edges at the same phase each time
+  task automatic pclk_at_clk_phase();
+    real phase;
+    forever begin
+      @(negedge pclk);
+      phase = $realtime - clk_low_ns;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      if (phase >= 0.05 * period_ns && phase < 0.6 * period_ns) break;
+    end
+  endtask
 
   function automatic bit packet_register(int word);
     return (word >= 1 && word <= 5) || (word >= 16 && word <= 27);
@@ -950,6 +1103,39 @@ module giewont_cet_tb;
     end
   endtask
 
+  // No update is in progress while a group despreads: UPDATES and DROPS
+  // account for every complete data symbol before the group, once just after
+  // its start and again later in the group. This also means that no decoder
+  // hold can reach the despread.
+  task automatic group_watcher();
+    longint      arrived;
+    longint      opened;
+    longint      reset_at;
+    logic [31:0] updates;
+    logic [31:0] drops;
+    forever begin
+      @(posedge clk);
+      if (group_watch_queue.size() > 0) begin
+        arrived  = group_watch_queue.pop_front();
+        opened   = cycle;
+        reset_at = last_reset_cycle;
+        for (int pass = 0; pass < 2; pass++) begin
+          if (pass == 1) while (despread_open && cycle < opened + 1600) @(posedge clk);
+          if (!group_watch || !despread_open || last_reset_cycle != reset_at) break;
+          group_reading = 1;
+          reg_read(ADDR_UPDATES, updates);
+          reg_read(ADDR_DROPS, drops);
+          group_reading = 0;
+          if (!despread_open || last_reset_cycle != reset_at) break;
+          group_counts_checked++;
+          if (longint'(updates) + longint'(drops) != arrived)
+            fail($sformatf("%0d cycles into a group despread UPDATES %0d + DROPS %0d, expected %0d data symbols before the group",
+                           cycle - opened, updates, drops, arrived));
+        end
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Packets
   // ==========================================================================
@@ -1032,6 +1218,7 @@ module giewont_cet_tb;
     data_since_group    = 0;
     groups_after_data   = 0;
     cuts_since_reset    = 0;
+    data_since_reset    = 0;
     symbols_since_reset = 0;
     last_start_cycle    = -1;
     last_reset_cycle    = cycle;
@@ -1309,6 +1496,166 @@ module giewont_cet_tb;
   // Configuration
   // --------------------------------------------------------------------------
 
+  // A configuration write completed on APB before the handshake of a
+  // packet's first tone applies to that packet, one completed 64 or more
+  // cycles after it to the next, and one in between to either. The write
+  // flips every PILOT_SIGN bit, which changes every output beat.
+  task automatic config_window();
+    localparam int NEAR = 5;
+    cet_packet     p;
+    model_config_t c;
+    model_config_t flipped;
+    logic [31:0]   data;
+    logic [31:0]   value;
+    bit            error;
+    bit            done;
+    realtime       start;
+    real           latency;
+    real           delta;
+    int            slots[4];
+    int            steps;
+    int            pclk_steps;
+
+    apb_quiet();
+    for (int n = 0; n < 4; n++) slots[n] = 0;
+
+    // Access latency from a falling pclk edge at a fixed clk phase
+    pclk_at_clk_phase();
+    start = $realtime;
+    apb_access_now(1'b1, ADDR_PILOT_SIGN, shadow[5], data, error, done);
+    latency = (apb_complete_time - start) / period_ns;
+
+    for (int n = 0; n < 2 * NEAR; n++) begin
+      c = random_config(0, 0, 0);
+      write_config(c, 0);
+      p = new_packet();
+      p.build(1, stimulus_rng);
+      flipped            = p.cfg;
+      flipped.pilot_sign = p.cfg.pilot_sign ^ 16'hFFFF;
+      value              = {16'd0, 16'(flipped.pilot_sign)};
+      tone_stop_packet   = p.id;
+      tone_stop_at       = 0;
+      queue_packet(p);
+      p.predict_alternative(flipped, ALT_EITHER);
+      while (!tone_paused) @(posedge clk);
+      wait_cycles(20);
+
+      // The first tone near the write's completion, then 64 cycles before it
+      pclk_at_clk_phase();
+      start = $realtime;
+      if (n < NEAR) begin
+        steps = int'(latency) - 4 + n;
+        fork
+          apb_access_now(1'b1, ADDR_PILOT_SIGN, value, data, error, done);
+          begin
+            repeat (steps) @(posedge clk);
+            tone_stop_at = 1;
+          end
+        join
+      end else begin
+        pclk_steps = int'($ceil((64.0 - latency) * period_ns / 8.0)) + 1;
+        steps      = int'((real'(pclk_steps) * 8.0 / period_ns) + latency - 64.0) - 4 + (n - NEAR);
+        fork
+          begin
+            repeat (pclk_steps) @(negedge pclk);
+            apb_access_now(1'b1, ADDR_PILOT_SIGN, value, data, error, done);
+          end
+          begin
+            repeat (steps) @(posedge clk);
+            tone_stop_at = 1;
+          end
+        join
+      end
+      if (!done || error) fail("PILOT_SIGN write in the configuration window failed");
+      shadow[5] = value;
+      while (tone_taken_index != 0) @(posedge clk);
+      tone_stop_packet = -1;
+
+      delta = (apb_complete_time - tone_taken_time) / period_ns;
+      if (delta < 0.0) begin
+        p.alt_rule = ALT_MUST;
+        if (delta > -1.0) slots[0]++;
+      end else if (delta < 64.0) begin
+        if (delta < 1.0) slots[1]++;
+        if (delta > 63.0) slots[2]++;
+      end else begin
+        p.alt_rule = ALT_NEVER;
+        if (delta < 65.0) slots[3]++;
+      end
+      wait_quiet();
+      note($sformatf("PILOT_SIGN write completed %0.2f cycles after the first tone; packet took the %s value",
+                     delta, p.alt_chosen == 1 ? "new" : "old"));
+      if (p.alt_chosen < 0)
+        fail("the two PILOT_SIGN values gave the same output");
+      else if (p.alt_rule == ALT_MUST && p.alt_chosen != 1)
+        fail($sformatf("PILOT_SIGN write completed %0.2f cycles before the first tone did not apply to the packet", -delta));
+      else if (p.alt_rule == ALT_NEVER && p.alt_chosen != 0)
+        fail($sformatf("PILOT_SIGN write completed %0.2f cycles after the first tone applied to the packet", delta));
+    end
+    if (slots[0] == 0 || slots[1] == 0 || slots[2] == 0 || slots[3] == 0)
+      fail($sformatf("configuration writes missed a boundary cycle (%0d %0d %0d %0d)", slots[0], slots[1], slots[2], slots[3]));
+    group_watch = 1;
+  endtask
+
+  // A STATUS clear and the event it clears are swept against each other in
+  // clk cycles. The event is a stray s_tone_tlast, which sets TONE_FRAME and
+  // changes nothing else. The bit must read clear where the event came first
+  // and set from the attempt on where the clear came first, with one change
+  // over the sweep.
+  task automatic status_clear_sweep();
+    localparam int ATTEMPTS = 24;
+    model_config_t c;
+    cet_packet     p;
+    int            next;
+    int            set_from;
+    logic [31:0]   data;
+    logic [31:0]   status;
+    bit            error;
+    bit            done;
+
+    apb_quiet();
+    c = random_config(1, 1, 0);
+    write_config(c, 0);
+    p = new_packet();
+    p.build(2, stimulus_rng);
+    next             = p.data_tone_base(0) + 300;
+    tone_stop_packet = p.id;
+    tone_stop_at     = next;
+    queue_packet(p);
+    set_from = -1;
+
+    for (int n = 0; n < ATTEMPTS; n++) begin
+      tone_stop_wait();
+      reg_write(ADDR_STATUS, 32'h1 << STATUS_TONE_FRAME);
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_TONE_FRAME]) fail("TONE_FRAME did not clear");
+      tone_force_last = next;
+      pclk_at_clk_phase();
+      fork
+        apb_access_now(1'b1, ADDR_STATUS, 32'h1 << STATUS_TONE_FRAME, data, error, done);
+        begin
+          repeat (n) @(posedge clk);
+          tone_stop_at = next + 1;
+        end
+      join
+      wait_cycles(20);
+      reg_read(ADDR_STATUS, status);
+      note($sformatf("attempt %0d: stray tlast %0d cycles after the clear started, TONE_FRAME %0d", n, n,
+                     status[STATUS_TONE_FRAME]));
+      if (status[STATUS_TONE_FRAME] && set_from < 0) set_from = n;
+      if (!status[STATUS_TONE_FRAME] && set_from >= 0)
+        fail($sformatf("attempt %0d: TONE_FRAME clear although an earlier clear lost to its event", n));
+      next = next + 1;
+    end
+    tone_force_last  = -1;
+    tone_stop_at     = 1 << 30;
+    tone_stop_packet = -1;
+    if (set_from <= 0) fail($sformatf("clear and event did not cross over the sweep (first set at attempt %0d)", set_from));
+    status_must[STATUS_TONE_FRAME] = 1'b1;
+    wait_quiet();
+    group_watch = 1;
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     bit          error;
@@ -1321,6 +1668,7 @@ module giewont_cet_tb;
     model_config_t c_image;
     logic [11:0] unmapped[10] = '{12'h034, 12'h038, 12'h03C, 12'h070, 12'h074, 12'h0FC,
                                   12'h104, 12'h404, 12'h804, 12'hFFC};
+    int          unaligned_words[7] = '{0, 1, 5, 6, 7, 16, 27};
 
     // Reset values
     for (int word = 0; word < 28; word++)
@@ -1421,6 +1769,23 @@ module giewont_cet_tb;
       if (p4.index_log.size() <= t || p4.index_log[t] != t) fail($sformatf("model did not select table entry %0d", t));
     wait_quiet();
 
+    // Unaligned addresses are not in the map, reads and writes alike
+    check_status("before unaligned accesses");
+    foreach (unaligned_words[i])
+      for (int low = 1; low < 4; low++) begin
+        logic [11:0] addr = 12'(unaligned_words[i] * 4 + low);
+        apb_access(1'b1, addr, 32'hFFFF_FFFF, data, error, done);
+        if (!done || !error) fail($sformatf("write to unaligned %h: done %0d pslverr %0d", addr, done, error));
+        apb_access(1'b0, addr, '0, data, error, done);
+        if (!done || !error) fail($sformatf("read of unaligned %h: done %0d pslverr %0d", addr, done, error));
+      end
+    check_registers("after unaligned writes");
+    reg_expect(ADDR_ECC_INJECT, 32'd0, "ECC_INJECT after unaligned writes");
+    check_status("after unaligned writes");
+
+    config_window();
+    status_clear_sweep();
+
     // Only the bits written with one clear
     check_status("config");
     reg_write(ADDR_STATUS, 32'h0000_0001 << STATUS_HOLD_LONG);
@@ -1449,8 +1814,14 @@ module giewont_cet_tb;
   endtask
 
   task automatic test_decoder();
-    cet_packet p;
-    cet_packet q;
+    cet_packet   p;
+    cet_packet   q;
+    int          hold_lengths[2] = '{2048, 2049};
+    int          drop_periods[2] = '{3, 1};
+    logic [31:0] updates0;
+    logic [31:0] drops0;
+    logic [31:0] updates;
+    logic [31:0] drops;
 
     // Prompt decoder, framing faults on both inputs, and a cut in a data symbol
     decoder_packet(DECODER_NORMAL, 0, 6, 0, 0, 3, 4, p);
@@ -1512,7 +1883,51 @@ module giewont_cet_tb;
     status_must[STATUS_HOLD_LONG] = 1'b1;
     wait_quiet();
     check_status("equalizer stop of 2600 cycles");
+    clear_status();
+
+    // HOLD_LONG needs a hold longer than 2,048 cycles. The stop falls in the
+    // first output pass of a packet, when no update can hold the block.
+    foreach (hold_lengths[n]) begin
+      decoder_packet(DECODER_NORMAL, 0, 6, 0, 0, 0, 2, q);
+      q.build(2, stimulus_rng);
+      queue_packet(q);
+      while (!(score_queue.size() > 0 && score_queue[0].pkt == q.id && score_beat > 300)) @(posedge clk);
+      sink_exact = hold_lengths[n];
+      wait_quiet();
+      if (hold_lengths[n] > 2048) status_must[STATUS_HOLD_LONG] = 1'b1;
+      check_status($sformatf("equalizer stop of exactly %0d cycles", hold_lengths[n]));
+    end
+    clear_status();
+
+    // Known drops: a prompt decoder lets every update start before the next
+    // group except the last one ahead of it. Period 3 drops one update of
+    // six, period 1 every update. Counts are read once the next packet's
+    // preamble has dropped the last update of the packet before it.
+    foreach (drop_periods[n]) begin
+      decoder_packet(DECODER_NORMAL, 0, 6, 0, 1, drop_periods[n], 6, q);
+      q.build(6, stimulus_rng);
+      queue_packet(q);
+      wait_despread_started(q);
+      reg_read(ADDR_UPDATES, updates0);
+      reg_read(ADDR_DROPS, drops0);
+      decoder_packet(DECODER_NORMAL, 0, 6, 0, 0, 0, 1, p);
+      p.build(1, stimulus_rng);
+      queue_packet(p);
+      wait_despread_started(p);
+      reg_read(ADDR_UPDATES, updates);
+      reg_read(ADDR_DROPS, drops);
+      if (updates - updates0 != 32'(6 - 6 / drop_periods[n]) || drops - drops0 != 32'(6 / drop_periods[n]))
+        fail($sformatf("period %0d: UPDATES rose by %0d and DROPS by %0d, expected %0d and %0d", drop_periods[n],
+                       updates - updates0, drops - drops0, 6 - 6 / drop_periods[n], 6 / drop_periods[n]));
+      wait_quiet();
+    end
     check_counters("decoder end");
+  endtask
+
+  // Waits until the given packet's preamble has despread for a while
+  task automatic wait_despread_started(cet_packet p);
+    wait_started(p);
+    while (!(despread_open && tone_meta_id == p.id && cycle > despread_opened + 100)) @(posedge clk);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1527,6 +1942,278 @@ module giewont_cet_tb;
       if (data == 0) return;
     end
     fail("ECC_INJECT did not return to 0");
+  endtask
+
+  function automatic logic [31:0] ecc_value(logic [1:0] mode, int bit0, int bit1);
+    return {10'd0, 6'(bit1), 2'd0, 6'(bit0), 6'd0, mode};
+  endfunction
+
+  // ECC_INJECT write that stays pending while the tone stream stands
+  task automatic ecc_write(logic [31:0] value);
+    logic [31:0] unused;
+    bit          error;
+    bit          done;
+    apb_access(1'b1, ADDR_ECC_INJECT, value, unused, error, done);
+    if (!done || error) fail($sformatf("ECC_INJECT write of %h failed (done %0d, pslverr %0d)", value, done, error));
+  endtask
+
+  // Waits until the tone driver stands before its stop beat, and for the
+  // buffer writes of the beats before it
+  task automatic tone_stop_wait();
+    while (!tone_paused) @(posedge clk);
+    wait_cycles(40);
+  endtask
+
+  function automatic longint flip_key(int pkt, int index);
+    return (longint'(pkt) << 32) | longint'(index);
+  endfunction
+
+  task automatic wait_output_done(int g);
+    while (!out_done_cycle.exists(g)) @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // Exact ECC_COUNT: a corrected word counts once, at the output pass's
+  // read, in a null, a data and a pilot bin alike. The update pass's read
+  // of the data word sets ECC_SINGLE again without counting. A pending
+  // injection cancelled by MODE 0 flips nothing, and a double error in the
+  // tone bits of a data word reaches the output and the update as read.
+  task automatic errors_exact();
+    model_config_t c;
+    cet_packet     p;
+    int            targets[$];
+    logic [31:0]   values[$];
+    int            base0;
+    int            base1;
+    int            k_null;
+    int            k_data;
+    int            k_pilot;
+    int            k_cancel;
+    int            k_double;
+    int            g0;
+    int            double_index;
+    logic [31:0]   count0;
+    logic [31:0]   count;
+    logic [31:0]   updates0;
+    logic [31:0]   updates;
+
+    c = random_config(1, 1, 0);
+    write_config(c, 0);
+    p = new_packet();
+    p.decoder_mode      = DECODER_LATE;
+    p.decoder_delay_min = 1500;
+    p.decoder_delay_max = 1500;
+    p.build(4, stimulus_rng);
+    base0 = p.data_tone_base(0);
+    base1 = p.data_tone_base(1);
+
+    // Words of data symbol 0 in stream order, then a data word of symbol 1
+    k_null   = -1;
+    k_data   = -1;
+    k_pilot  = -1;
+    k_cancel = -1;
+    for (int k = 1; k < 1024; k++) begin
+      if (k_null < 0 && p.kinds[k] == 0) k_null = k;
+      else if (k_null >= 0 && k_data < 0 && k >= 40 && p.kinds[k] == 2) k_data = k;
+      else if (k_data >= 0 && k_pilot < 0 && p.kinds[k] == 1) k_pilot = k;
+      else if (k_pilot >= 0 && k_cancel < 0 && k > k_pilot + 8 && p.kinds[k] == 0) k_cancel = k;
+    end
+    k_double = p.first_data_bin_after(300);
+    if (k_null < 0 || k_data < 0 || k_pilot < 0 || k_cancel < 0 || k_double < 0)
+      fail($sformatf("no null, data, pilot and null bin in order (%0d %0d %0d %0d %0d)", k_null, k_data, k_pilot, k_cancel, k_double));
+    targets = '{base0 + 2 * k_null, base0 + 2 * k_data, base0 + 2 * k_pilot + 1, base0 + 2 * k_cancel,
+                base1 + 2 * k_double + 1};
+    values  = '{ecc_value(2'd1, 5, 0), ecc_value(2'd1, 35, 0), ecc_value(2'd1, 26, 0),
+                ecc_value(2'd2, 9, 21), ecc_value(2'd2, 4, 19)};
+    double_index = targets[4];
+    p.buffer_flip[double_index] = 24'(1 << 4) ^ 24'(1 << 19);
+    note($sformatf("injections at null bin %0d, data bin %0d, pilot bin %0d, cancelled at bin %0d, double at data bin %0d",
+                   k_null, k_data, k_pilot, k_cancel, k_double));
+
+    g0               = next_g;
+    tone_stop_packet = p.id;
+    tone_stop_at     = targets[0];
+    reg_read(ADDR_ECC_COUNT, count0);
+    queue_packet(p);
+
+    foreach (targets[n]) begin
+      tone_stop_wait();
+      ecc_write(values[n]);
+      reg_expect(ADDR_ECC_INJECT, values[n], "injection pending while the tones stand");
+      if (n == 3) begin
+        ecc_write(32'd0);
+        reg_expect(ADDR_ECC_INJECT, 32'd0, "injection cancelled by MODE 0");
+      end
+      tone_stop_at = n + 1 < targets.size() ? targets[n + 1] : 1 << 30;
+      wait_cycles(60);
+      reg_expect(ADDR_ECC_INJECT, 32'd0, "injection applied to the next buffer write");
+    end
+    tone_stop_packet = -1;
+
+    // Output pass of symbol 0 read three corrected words, and no double error
+    wait_output_done(g0);
+    reg_read(ADDR_ECC_COUNT, count);
+    if (count - count0 != 3)
+      fail($sformatf("ECC_COUNT rose by %0d over the output of single errors in a null, a data and a pilot word, expected 3",
+                     count - count0));
+    status_must[STATUS_ECC_SINGLE] = 1'b1;
+    check_status("output pass of three corrected words");
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_ECC_SINGLE);
+    status_must[STATUS_ECC_SINGLE] = 1'b0;
+    check_status("ECC_SINGLE cleared before the update pass");
+
+    // Update pass of symbol 0 reads the data word once more, after the output
+    // pass of symbol 1 has read the double error
+    reg_read(ADDR_UPDATES, updates0);
+    for (int tries = 0; tries < 400; tries++) begin
+      reg_read(ADDR_UPDATES, updates);
+      if (updates != updates0) break;
+    end
+    if (updates == updates0) fail("update of the symbol with the corrected data word never completed");
+    wait_output_done(g0 + 1);
+    status_must[STATUS_ECC_DOUBLE] = 1'b1;
+    reg_read(ADDR_ECC_COUNT, count);
+    if (count - count0 != 3)
+      fail($sformatf("ECC_COUNT rose by %0d after the update pass read the corrected data word, expected 3", count - count0));
+    status_must[STATUS_ECC_SINGLE] = 1'b1;
+    check_status("update pass read of a corrected word");
+
+    // The double error is output and updated as read
+    wait_quiet();
+    status_must[STATUS_ECC_DOUBLE] = 1'b1;
+    check_status("double error in the tone bits of a data word");
+    reg_read(ADDR_ECC_COUNT, count);
+    if (count - count0 != 3)
+      fail($sformatf("ECC_COUNT rose by %0d in all, expected 3 (a double error is not counted)", count - count0));
+    clear_status();
+  endtask
+
+  // Each ECC_INJECT write with MODE != 0 causes one injection. A second write
+  // is swept in clk cycles against the buffer write that consumes the first,
+  // so that one attempt lands on that write's edge. The first flips a check
+  // bit and is counted; the second is a double error in the tone bits of a
+  // null or pilot word, which shows on its output beat and nowhere else.
+  task automatic errors_conflict();
+    localparam int ATTEMPTS = 24;
+    localparam int RELEASED = 3;
+    model_config_t c;
+    cet_packet     p;
+    int            g0;
+    int            next;
+    int            first[ATTEMPTS];
+    int            last[ATTEMPTS];
+    int            flipped;
+    int            at;
+    int            applied_first;
+    int            replaced;
+    int            conflicts;
+    logic [31:0]   first_value;
+    logic [31:0]   second_value;
+    logic [23:0]   second_mask;
+    logic [31:0]   count0;
+    logic [31:0]   count;
+    logic [31:0]   data;
+    bit            error;
+    bit            done;
+
+    first_value  = ecc_value(2'd1, 34, 0);
+    second_value = ecc_value(2'd2, 9, 21);
+    second_mask  = 24'(1 << 9) ^ 24'(1 << 21);
+
+    // A narrow tone map leaves bins 201 to 823 without data
+    c = random_config(0, 0, 0);
+    c.dc_limit   = 2;
+    c.edge_limit = 200;
+    write_config(c, 0);
+    p = new_packet();
+    p.build(2, stimulus_rng);
+    for (int k = 205; k < 400; k++)
+      if (p.kinds[k] == 2) fail($sformatf("bin %0d of the sweep is a data bin", k));
+
+    apb_quiet();
+    g0               = next_g;
+    next             = p.data_tone_base(0) + 2 * 205;
+    tone_stop_packet = p.id;
+    tone_stop_at     = next;
+    reg_read(ADDR_ECC_COUNT, count0);
+    queue_packet(p);
+
+    for (int n = 0; n < ATTEMPTS; n++) begin
+      tone_stop_wait();
+      first[n] = next;
+      ecc_write(first_value);
+      reg_expect(ADDR_ECC_INJECT, first_value, "first injection pending");
+      for (int i = next; i < next + RELEASED + 2; i++) flip_watch[flip_key(p.id, i)] = second_mask;
+
+      // Second write from a pclk falling edge, tones released n cycles later
+      pclk_at_clk_phase();
+      fork
+        apb_access_now(1'b1, ADDR_ECC_INJECT, second_value, data, error, done);
+        begin
+          repeat (n) @(posedge clk);
+          tone_stop_at = next + RELEASED;
+        end
+      join
+      if (!done || error) fail($sformatf("attempt %0d: second ECC_INJECT write failed", n));
+      wait_cycles(10);
+
+      // A second write that landed after the released beats waits for one more
+      reg_read(ADDR_ECC_INJECT, data);
+      if (data == second_value) begin
+        tone_stop_at = tone_stop_at + 1;
+        wait_cycles(20);
+        reg_read(ADDR_ECC_INJECT, data);
+      end
+      if (data != 0) begin
+        fail($sformatf("attempt %0d: ECC_INJECT reads %h after its buffer write", n, data));
+        ecc_write(32'd0);
+      end
+      last[n] = tone_stop_at - 1;
+      next    = tone_stop_at;
+    end
+    tone_stop_at     = 1 << 30;
+    tone_stop_packet = -1;
+
+    // Every second write flipped exactly one word; the first write was lost
+    // only where the second had replaced it before the buffer write
+    wait_output_done(g0);
+    applied_first = 0;
+    replaced      = 0;
+    conflicts     = 0;
+    for (int n = 0; n < ATTEMPTS; n++) begin
+      flipped = 0;
+      at      = -1;
+      for (int i = first[n]; i <= last[n]; i++)
+        if (flip_seen.exists(flip_key(p.id, i))) begin
+          flipped++;
+          at = i - first[n];
+        end
+      if (flipped != 1)
+        fail($sformatf("attempt %0d (release after %0d cycles): second write flipped %0d words", n, n, flipped));
+      else if (at == 0)
+        replaced++;
+      else begin
+        applied_first++;
+        if (at == 1) conflicts++;
+      end
+      note($sformatf("attempt %0d: second injection on buffer write %0d of the release", n, at));
+    end
+    if (applied_first == 0 || replaced == 0)
+      fail($sformatf("sweep did not cross the consuming buffer write (%0d kept, %0d replaced)", applied_first, replaced));
+
+    // Only a write landing on the consuming edge itself flips the very next word
+    if (conflicts == 0)
+      fail("no second write was applied to the buffer write right after the consuming one");
+    reg_read(ADDR_ECC_COUNT, count);
+    if (count - count0 != 32'(applied_first))
+      fail($sformatf("ECC_COUNT rose by %0d for %0d first injections applied", count - count0, applied_first));
+    wait_quiet();
+    status_must[STATUS_ECC_SINGLE] = 1'b1;
+    status_must[STATUS_ECC_DOUBLE] = 1'b1;
+    check_status("ECC_INJECT sweep");
+    clear_status();
+    flip_watch.delete();
+    group_watch = 1;
   endtask
 
   task automatic test_errors();
@@ -1553,9 +2240,12 @@ module giewont_cet_tb;
     status_must[STATUS_ECC_SINGLE] = 1'b1;
     check_status("single errors");
     reg_read(ADDR_ECC_COUNT, count_after);
-    if (count_after - count_before < 2 || count_after - count_before > 4)
+    if (count_after - count_before != 2)
       fail($sformatf("ECC_COUNT rose by %0d for two single errors", count_after - count_before));
     clear_status();
+
+    errors_exact();
+    errors_conflict();
 
     // Double error in check bits leaves the tone intact
     c = random_config(1, 1, 0);
@@ -1727,6 +2417,7 @@ module giewont_cet_tb;
   task automatic test_holds();
     cet_packet     p;
     model_config_t c;
+    int            write_bins[4] = '{100, 201, 302, 423};
 
     sink_mode           = SINK_RANDOM;
     sink_stall_permille = 150;
@@ -1762,30 +2453,52 @@ module giewont_cet_tb;
     check_status("holds at the end of a pass");
     check_counters("holds at the end of a pass");
 
-    // Pauses in the points while the update runs right behind the output
-    // pass start a hold on an update cycle with a write due. Pilot reads,
-    // swept in time, then fall on the edge before it in the bank of that
-    // write. The long tone wait lets each update start behind its output.
-    tone_sweep_beat    = 600;
+    // Holds that begin with an update write due in each bank. Each update
+    // starts right behind the next output pass, 0 to 15 cycles after that
+    // pass's first beat, so that the output pass reads each bank on the
+    // cycle before the write in some of them. The points pause before the
+    // data bin whose read shares its cycle with the write of a data bin in
+    // bank b, and the hold that starts there finds that write due.
+    if (lanes != 2 && lanes != 4) fail($sformatf("holds run needs +lanes=2 or +lanes=4, got %0d", lanes));
+    c = random_config(3, 0, 0);
+    c.dc_limit   = 2;
+    c.edge_limit = 500;
+    foreach (write_bins[b]) begin
+      int first = 2 * (write_bins[b] + 5) - 3;
+      first = first + (write_bins[b] - first) % 4 + ((write_bins[b] - first) % 4 < 0 ? 4 : 0);
+      for (int i = 0; i < 4; i++) c.pilot_bin[4 * b + i] = first + 4 * i;
+    end
+    write_config(c, 0);
+    p = new_packet();
+    p.decoder_mode = DECODER_EARLY;
+    p.build(49, stimulus_rng);
+    point_pause_slots.delete();
+    foreach (write_bins[b]) begin
+      int read_bin = write_bins[b] + (lanes == 4 ? 9 : 5);
+      if (p.kinds[write_bins[b]] != 2 || p.kinds[read_bin] != 2 || write_bins[b] % 4 != b)
+        fail($sformatf("bins %0d and %0d do not give a data write in bank %0d", write_bins[b], read_bin, b));
+      point_pause_slots.push_back(p.slot[read_bin]);
+    end
+    point_pause_length = 24;
+    point_pause_rotate = 1;
+    tone_sweep_beat    = 100;
+    tone_sweep_divide  = 4;
     tone_late_beat     = 1800;
     tone_late_length   = 2300;
-    point_pause_length = 40;
-    for (int n = 0; n < 2; n++) begin
-      c = random_config(3, 0, 0);
-      for (int i = 0; i < 16; i++) c.pilot_bin[i] = 400 + n + 2 * i;
-      write_config(c, 0);
-      tone_sweep_divide = n + 1;
-      point_pause_at    = 204 - 8 * n;
-      p = new_packet();
-      p.decoder_mode = DECODER_EARLY;
-      p.build(18, stimulus_rng);
-      queue_packet(p);
-      wait_quiet();
+    for (int b = 0; b < 4; b++) bank_holds[b] = 0;
+    hold_packet = p.id;
+    queue_packet(p);
+    wait_quiet();
+    point_pause_slots.delete();
+    point_pause_rotate = 0;
+    tone_sweep_beat    = -1;
+    tone_late_beat     = -1;
+    hold_packet        = -1;
+    for (int b = 0; b < 4; b++) begin
+      note($sformatf("bank %0d: %0d holds began with its update write due", b, bank_holds[b]));
+      if (bank_holds[b] == 0) fail($sformatf("no hold began with an update write due in bank %0d", b));
     end
-    tone_sweep_beat = -1;
-    tone_late_beat  = -1;
-    point_pause_at  = -1;
-    check_status("holds behind the output pass");
+    check_status("holds with a write due");
     check_counters("holds end");
   endtask
 
@@ -1825,6 +2538,7 @@ module giewont_cet_tb;
       $display("output pass: mean %0.1f cycles, longest %0d", real'(pass_cycles_sum) / real'(pass_count), pass_max);
     $display("turnaround: %0d symbols with idle output, largest %0d cycles", turnaround_count, turnaround_max);
     $display("TRACK checked after %0d groups", tracks_checked);
+    $display("HE-LTF groups despread %0d, UPDATES and DROPS read %0d times inside them", despread_windows, group_counts_checked);
     if (tone_energy > 0.0)
       $display("tracking residual %0.1f dB below the corrected tones on data bins", 10.0 * $log10(tone_energy / (residual_energy + 1.0e-9)));
     if (apb_accesses > 0)
@@ -1874,6 +2588,19 @@ module giewont_cet_tb;
     tone_late_length    = 0;
     tone_meta_id        = -1;
     tone_meta_index     = 0;
+    tone_stop_packet    = -1;
+    tone_stop_at        = 0;
+    tone_force_last     = -1;
+    tone_paused         = 0;
+    tone_taken_index    = -1;
+    tone_taken_time     = 0;
+    despread_open       = 0;
+    despread_opened     = 0;
+    despread_windows    = 0;
+    group_watch         = 0;
+    group_reading       = 0;
+    group_counts_checked = 0;
+    score_tone_base     = 0;
     last_driven_packet  = -1;
     score_beat          = 0;
     next_g              = 0;
@@ -1896,6 +2623,8 @@ module giewont_cet_tb;
     point_gap_max       = 1;
     point_pause_at      = -1;
     point_pause_length  = 0;
+    hold_packet         = -1;
+    point_pause_rotate  = 0;
     point_gap_last      = -1;
     late_tlast_pending  = 0;
     last_point_cycle    = 0;
@@ -1909,6 +2638,8 @@ module giewont_cet_tb;
     sink_end_phase      = 0;
     sink_end_length     = 0;
     sink_end_symbol     = -1;
+    sink_exact          = 0;
+    sink_exact_left     = 0;
     reset_pending       = 0;
     reset_r0            = 0;
     reset_r1            = -1;
@@ -1979,6 +2710,7 @@ module giewont_cet_tb;
     endcase
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     track_watch = test_name != "resets";
+    group_watch = test_name != "resets";
 
     // Power-on reset of both domains
     repeat (4) @(negedge pclk);
@@ -1992,6 +2724,7 @@ module giewont_cet_tb;
       tone_driver();
       decoder();
       track_watcher();
+      group_watcher();
     join_none
 
     wait_apb_ready();

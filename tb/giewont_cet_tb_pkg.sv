@@ -190,12 +190,19 @@ package giewont_cet_tb_pkg;
   localparam int DECODER_ONE_LATE  = 2;
   localparam int DECODER_LOOKAHEAD = 3;
   localparam int DECODER_EARLY     = 4;
+  localparam int DECODER_BEHIND    = 5;
 
   localparam int TLAST_EARLY   = 1;
   localparam int TLAST_LATE    = 2;
   localparam int TUSER_STRAY   = 3;
 
   localparam real TWO_PI = 6.283185307179586;
+
+  // Which configuration a packet must take after a write near its first tone
+  localparam int ALT_NONE   = 0;
+  localparam int ALT_MUST   = 1;
+  localparam int ALT_EITHER = 2;
+  localparam int ALT_NEVER  = 3;
 
   class cet_packet;
     int            id;
@@ -240,8 +247,19 @@ package giewont_cet_tb_pkg;
     logic [151:0]  expected[$];
     int            lambda_log[$];
     int            index_log[$];
+    int            gain_log[$];
     bit            pilot_zero;
     bit            grid_zero;
+
+    // Tone buffer words that a double error leaves as read, by tone index:
+    // the model sees them on output and update, the stream carries the tone
+    logic [23:0]   buffer_flip[int];
+
+    // Output under another configuration, for a register write that may
+    // land on either side of the packet's first tone
+    int            alt_rule;
+    int            alt_chosen;
+    logic [151:0]  alternative[$];
 
     // Progress, filled by the bench
     bit            started;
@@ -278,6 +296,8 @@ package giewont_cet_tb_pkg;
       decoder_delay_max = 4;
       started           = 0;
       start_cycle       = 0;
+      alt_rule          = ALT_NONE;
+      alt_chosen        = -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -491,13 +511,50 @@ package giewont_cet_tb_pkg;
     function void predict();
       cet_model    model = new();
       logic [23:0] complete_tones[$];
-      for (int i = 0; i < n_complete * 2048; i++) complete_tones.push_back(tones[i]);
+      buffered_tones(complete_tones);
       model.run_packet(cfg, complete_tones, points);
       expected   = model.beats;
       lambda_log = model.lambda_log;
       index_log  = model.index_log;
+      gain_log   = model.gain_log;
       pilot_zero = model.pilot_zero_seen;
       grid_zero  = model.grid_zero_seen;
+    endfunction
+
+    // Output if the packet takes configuration c instead of its own
+    function void predict_alternative(model_config_t c, int rule);
+      cet_model    model = new();
+      logic [23:0] complete_tones[$];
+      buffered_tones(complete_tones);
+      model.run_packet(c, complete_tones, points);
+      alternative = model.beats;
+      alt_rule    = rule;
+    endfunction
+
+    // A flipped word is only allowed where the pilot solve does not read
+    // the buffer, so the stream and buffer tones differ in data bins only
+    function void buffered_tones(ref logic [23:0] complete_tones[$]);
+      complete_tones.delete();
+      for (int i = 0; i < n_complete * 2048; i++)
+        complete_tones.push_back(buffer_flip.exists(i) ? tones[i] ^ buffer_flip[i] : tones[i]);
+    endfunction
+
+    // Corrected tone of a buffer word read as word, in the output of data symbol d
+    function logic [23:0] corrected_from(int d, int beat, logic [23:0] word);
+      int     a      = beat % 2;
+      int     packed_gain;
+      longint gi;
+      longint gq;
+      longint yi     = longint'($signed(word[11:0]));
+      longint yq     = longint'($signed(word[23:12]));
+      logic [11:0] xi;
+      logic [11:0] xq;
+      packed_gain = gain_log[2 * d + a];
+      gi = longint'($signed(packed_gain[15:0]));
+      gq = longint'($signed(packed_gain[31:16]));
+      xi = 12'(model_sat(model_rnd(yi * gi - yq * gq, 14), 12));
+      xq = 12'(model_sat(model_rnd(yi * gq + yq * gi, 14), 12));
+      return {xq, xi};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -531,6 +588,20 @@ package giewont_cet_tb_pkg;
       bi = tbi[code];
       bq = tbq[code];
       k  = tk[code];
+    endfunction
+
+    // Tone index of beat 0 of data symbol d
+    function int data_tone_base(int d);
+      for (int n = 0; n < symbol_data.size(); n++)
+        if (symbol_data[n] == 1 && symbol_index[n] == d) return n * 2048;
+      return -1;
+    endfunction
+
+    // First data bin at or above k
+    function int first_data_bin_after(int k);
+      for (int j = k; j < 1024; j++)
+        if (kinds[j] == 2) return j;
+      return -1;
     endfunction
 
     // Scaled point of stream s for a data bin of data symbol d, 13 fraction bits
