@@ -19,6 +19,7 @@ P5     6038058     GDS           53,787          +36.3     0         +7.7     0 
 P6     2948168     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p6_signoff.rst
 P7     aa68c60     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p7_freeze.rst
 P8     eea2501     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p8_review_fixes.rst
+P9     bd16354     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p9_release.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.

@@ -89,9 +89,14 @@ integration.
 
 ## Release
 
-Release 1.0 is the commit whose message declares it, tagged `v1.0`. Its
-sign-off run is recorded in runs/ with the command, the clean clone it ran
-from and its figures against runs/signoff.csv.
+Release 1.0 is commit bd16354 (tag `v1.0`), whose message declares it. Its
+sign-off run is run P9: `make signoff RELEASE=1` from a clean clone of that
+commit with an empty HOME ended in SIGNOFF PASS with the release bars (30
+checks passed, four had nothing to judge), and its `record` check found
+every figure equal to those of run P8 in runs/signoff.csv
+(runs/p9_release.rst). The own checks, the model read-back and the timing
+record passed after it. The figures in this README are those of runs P8 and
+P9, which agree.
 
 ## Known weaknesses
 
