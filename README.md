@@ -100,14 +100,19 @@ P9, which agree.
 
 ## Known weaknesses
 
-- Surviving mutants (run P8): the reset value of the registered equalizer
-  hold (21) and the update condition of the output read bin (108), which
-  change cycles that the interface specifies (reset exit, first beat after a
-  reset, hold release) but that the bench does not yet check exactly; the
-  despread index hold (97), which needs a hold during a despread, and the
-  pilot queue's entry_valid stuck at 1 (98), both argued unreachable. The
-  bench checks in every HE-LTF group that no update runs while it despreads,
-  which backs the argument for 97; no bench assertion backs the one for 98.
+- Surviving mutants (runs P8 and P9): the reset value of the registered
+  equalizer hold (21) shifts the output and update parity by one cycle
+  after a reset, and the update condition of the output read bin (108)
+  moves the cycle on which the decoder hold rises; the interface gives only
+  bounds for those cycles, so no bench check catches them. The despread
+  index hold (97) needs a hold during a despread; the bench checks in every
+  HE-LTF group that no update runs and no output is offered while it
+  despreads, which holds at two lanes but was not examined at four. The
+  pilot queue's entry_valid stuck at 1 (98) changes no port in any run and
+  needs a proof rather than a bench assertion.
+- The interface says a tone stream waits at the second beat of an HE-LTF
+  group, but the RTL takes that beat into its skid buffer and waits at the
+  third; the text or the RTL needs a decision.
 - About 12,600 inverters stand behind the QN-only flops, because registers
   keep their polarity for the equivalence proofs.
 - DRC runs on 128 of the die's 640 windows a draw; the draws of runs P7 and
