@@ -17,9 +17,9 @@ POWER_SOURCES  := signoff/power_sources.toml
 # Each check passes alone; its -fails twin runs it on a broken input from
 # tests/cases/ and passes only if the check fails there for that reason.
 .PHONY: checks checks-fail
-checks: check-scan check-capture check-reset check-counters check-slvt power-sources
+checks: check-scan check-capture check-reset check-counters check-slvt power-sources check-mutant-proof
 checks-fail: check-scan-fails check-capture-fails check-reset-fails check-counters-fails check-slvt-fails \
-    check-bumps-fails
+    check-bumps-fails check-mutant-proof-fails
 
 # Expects the check to fail and its log to hold the pattern.
 EXPECT_FAIL = if ($(1)) > $(2) 2>&1; then cat $(2); echo "$(3) passed a broken input"; false; \
@@ -121,6 +121,31 @@ check-counters-fails: $(RTL_FILES)
 	patch -s -p1 -d $(SATURATING) < tests/cases/saturating_counter.patch
 	@$(call EXPECT_FAIL,$(COUNTER_WRAP) $(SATURATING) $(SATURATING)/work, \
 	    $(SATURATING).log,counter wrap,UPDATES read ffffffff .*after 2 events)
+
+# ----------------------------------------------------------------------------
+# Proof that sign-off mutant 98 changes no port of chan_store
+# ----------------------------------------------------------------------------
+
+# The mutant is synthesized from an edited copy of the RTL and proved against
+# the unedited RTL from reset. Only eqcheck's exit 0 passes. The twin passes
+# only on exit 1, a difference found, on a mutant that does change a port.
+MUTANT_PROOF    = THREADS=$(THREADS) tools/mutant_proof.sh $(1) tools/mutant98.hints $(2)
+MUTANT_BUILD   := $(CHECKS_BUILD)/mutant_proof
+MUTANT_INPUTS  := rtl/giewont_pkg.sv rtl/chan_store.sv tools/mutant_proof.yaml tools/mutant98.hints
+
+.PHONY: check-mutant-proof check-mutant-proof-fails
+check-mutant-proof: $(MUTANT_INPUTS) tests/cases/mutant_98.edit
+	@mkdir -p $(MUTANT_BUILD)
+	$(call MUTANT_PROOF,tests/cases/mutant_98.edit,$(MUTANT_BUILD)/mutant_98)
+
+check-mutant-proof-fails: $(MUTANT_INPUTS) tests/cases/word_ready_valid0.edit
+	@mkdir -p $(MUTANT_BUILD)
+	@$(call MUTANT_PROOF,tests/cases/word_ready_valid0.edit,$(MUTANT_BUILD)/word_ready_valid0) \
+	    > $(MUTANT_BUILD)/word_ready_valid0.out 2>&1; \
+	status=$$?; cat $(MUTANT_BUILD)/word_ready_valid0.out; \
+	if [ $$status -eq 1 ] && grep -q "Found difference for PO: acc_valid" $(MUTANT_BUILD)/word_ready_valid0.out; then \
+	    echo "mutant proof fails on it, as it must"; \
+	else echo "mutant proof ended with $$status, not with a difference on acc_valid"; false; fi
 
 # ----------------------------------------------------------------------------
 # Layout scripts: SLVT share and bump feed points
