@@ -73,8 +73,8 @@ The block counts beats and symbols itself, so framing follows the count.
 
 The block takes one beat a cycle while it runs. It lowers
 ``s_tone_tready`` only for the global hold, a reset, and after the first beat
-of a symbol until that symbol may start. The first beat is taken into the
-input register, and the stream waits at the second:
+of a symbol until that symbol may start. The first two beats of the symbol
+are taken into the input skid buffer, and the stream waits at the third:
 
 * a data symbol d + 1 waits until the update of symbol d - 1 has started or
   been dropped, and until a tone buffer is free;
@@ -83,7 +83,9 @@ input register, and the stream waits at the second:
 
 With programmed pilots in adjacent bins the block can also lower
 ``s_tone_tready`` for a cycle inside a symbol while its pilot channel reads
-queue. The standard pilot positions never do.
+queue. The standard pilot positions never do. With them, and apart from the
+wait at the third beat of a symbol, ``s_tone_tready`` is high after every
+edge that the global hold does not stop (section 7.1).
 
 Within a symbol, gaps in ``s_tone_tvalid`` are allowed anywhere.
 
@@ -107,8 +109,9 @@ The decoder returns one beat for each data bin of a data symbol, D beats in
 bin order, with ``s_reenc_tlast`` on the last. ``s_reenc_tuser`` marks the
 first point of a packet's first data symbol. The update pass takes at most
 one point every two cycles with four lanes and every four cycles with two,
-and ``s_reenc_tready`` falls while the input skid is full. The decoder's
-obligations are:
+and ``s_reenc_tready`` falls while the input skid is full. When the points
+wait at the input, the update pass takes them at fixed edges of the output
+pass (section 7.3). The decoder's obligations are:
 
 1. It sends the first point of a symbol only when all of that symbol's points
    can follow without more output from the block. It may need the output of
@@ -254,8 +257,10 @@ again. Then:
 * ``s_tone_tready`` and ``s_reenc_tready`` fall at R0, and ``m_eq_tvalid``
   falls at the edge after R0;
 * the core logic is in reset from the edge after R0 until the edge after R1;
-* both ``tready`` rise no earlier than two edges after R1. No beat is taken
-  while the logic behind a port is in reset;
+* both ``tready`` rise at edge R1 + 2, so the first beat can be taken at
+  R1 + 3. No beat is taken while the logic behind a port is in reset;
+* the first output beat after the reset is offered on an even number of
+  edges after R1 (section 7.2);
 * all registers of the ``clk`` domain, the register map included, return to
   their reset values. The channel banks and the grid memory keep their
   contents, which no output uses before the next preamble;
@@ -302,3 +307,79 @@ Two ECC_INJECT writes before a buffer write    the later write replaces the earl
 Output and update reads of one word            each read sets the status bits that it finds, and ECC_COUNT rises
                                                once, at the output read
 =============================================  ====================================================================
+
+7. Cycle timing
+===============
+
+7.1 Global hold
+---------------
+
+The output and update passes take turns on the channel banks by a parity
+bit (Channel Tracker specification, section 4.2, rule 2). The core reset
+clears it, and it flips on every edge after R1 that the global hold does not
+stop. Such an edge is called a running edge, and N(e) is the number of
+running edges from R1 + 1 to edge e.
+
+The global hold stops the following edges, and no others:
+
+* the edge after every edge at which ``m_eq_tvalid`` is high and
+  ``m_eq_tready`` is low (equalizer hold);
+* while the update pass needs a point and the input skid is empty, every
+  edge up to and including the edge after the handshake of the awaited point
+  (decoder hold).
+
+The block therefore moves again on the edge after the one that takes the
+waiting output beat, and on the second edge after the handshake of the
+awaited point. When the equalizer stops while the tone stream runs at full
+rate, ``s_tone_tready`` falls on the first stopped edge and rises on the
+first running edge. No hold can be in force before the first output beat
+after a reset, and no decoder hold before the first update pass has started.
+
+7.2 First beat and turnaround
+-----------------------------
+
+With no output pending, an output pass offers its first beat
+(``m_eq_tvalid`` rises) on a running edge e with N(e) even. Up to the first
+output beat after a reset no edge is stopped, so N(e) = e - R1 and the beat
+is offered an even number of edges after R1.
+
+The turnaround is counted from the edge that takes the last tone beat of a
+data symbol (edge T) to the first edge at which ``m_eq_tvalid`` is high with
+its first beat. It is exact in the case listed in the following table, in
+which no output is pending, no edge from T on is stopped, and the second
+beat of the highest pilot bin was taken at least 24 edges before T.
+
+=================  ===================
+N(T)               Turnaround (edges)
+=================  ===================
+even               11
+odd                12
+=================  ===================
+
+With a pilot closer to the end of the symbol the pilot solve sets the
+turnaround, and it stays within the specification's 34 cycles (Channel
+Tracker specification, section 4.4).
+
+7.3 Update behind the output pass
+---------------------------------
+
+U(d) starts once O(d + 1) has started and the first point of d is at the
+input, and it processes bin k on the first running edge of its parity after
+O(d + 1) has read bin k (Channel Tracker specification, section 4.2, rules
+1, 2 and 5). Because the decoder hold stops both passes, U(d) keeps the
+distance behind O(d + 1) at which it started. It runs right behind O(d + 1)
+in the following case:
+
+* the first two points of d are taken at least 7 and 6 edges before the edge
+  that takes beat 0 of d + 1, and ``s_reenc_tvalid`` stays high from the
+  first point of d to its last;
+* ``m_eq_tready`` is high, and O(d + 1) has offered its beats at the full
+  rate of section 3.2, from 12 edges before its first beat on;
+* no HE-LTF group lies between d and d + 1, and d is the first data symbol
+  after a group or U(d - 1) ran right behind O(d) to the end of that pass.
+
+Then U(d) takes the point of data bin k on the edge five edges before the
+edge that takes beat 2k (bin k, antenna 0) of d + 1. The input skid is full
+at that edge, so ``s_reenc_tready`` rises on it, and the handshake of the
+point two places later falls exactly 4 edges before that output beat. This
+holds at either number of lanes.

@@ -284,9 +284,9 @@ order of passes that share a channel word is fixed.
 3. U writes data bins only. Pilot, null and guard bins keep the value of the
    latest HE-LTF group, so the pilot solve reads stable words.
 4. Data symbol d + 1 goes beyond its first tone only once U(d - 1) has
-   started or been dropped. The first tone is taken into the input register,
-   and the stream waits at the second. A late decoder therefore holds the FFT
-   at the start of a symbol, never inside a turnaround.
+   started or been dropped. The first two tones are taken into the input
+   skid buffer, and the stream waits at the third. A late decoder therefore
+   holds the FFT at the start of a symbol, never inside a turnaround.
 5. U(d) starts only after O(d + 1) has started and the first point of d is at
    the input. Until then it has not started and takes no point.
 6. An HE-LTF group starts its despread only after O of every earlier data
@@ -344,6 +344,11 @@ O(d) issues its first buffer and bank reads before the solve ends, so only
 the correction multiply and the output register follow the solve. The first
 beat of a pass leaves as early with two lanes as with four, so the budget
 holds at either number of lanes.
+
+When the solve has ended before the last tone and no hold falls in the
+turnaround, O(d) waits only for a cycle of its parity (section 4.2, rule 2),
+and the turnaround is exactly 11 or 12 cycles by that parity. The Interface
+Specification, section 7.2, gives the rule at the ports.
 
 4.5 Stream lanes
 ----------------

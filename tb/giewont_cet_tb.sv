@@ -89,6 +89,10 @@ module giewont_cet_tb;
   localparam int STALL_RUN_LIMIT  = 50000;
   localparam int PROGRESS_LIMIT   = 40000;
 
+  // Edges from the handshake of the last pilot's second beat to the last
+  // beat, beyond which the pilot solve no longer sets the turnaround
+  localparam int PILOT_LEAD       = 24;
+
   // Cycles an update may still run after its last point: the last bins
   // without data and the write-back, with margin
   localparam int UPDATE_TAIL      = 200;
@@ -258,6 +262,39 @@ module giewont_cet_tb;
   longint       group_watch_queue[$];
   int           group_counts_checked;
 
+  // Cycle timing. An edge after R1 may be stopped by the global hold when
+  // the edge before it saw a beat offered and not taken, or while an update
+  // may wait for a point that the decoder has not sent. Edges known to run
+  // are counted while no decoder hold is possible since R1.
+  bit           eq_stop_prev;
+  longint       eq_stop_last;
+  bit           edge_may_hold;
+  longint       hold_possible_last;
+  bit           count_known;
+  longint       run_edges;
+  bit           first_beat_due;
+  int           open_g;
+  int           point_meta_g;
+  int           sending_g;
+  int           g_packet[int];
+  int           g_symbol[int];
+  int           points_sent[int];
+  bit           points_flow[int];
+  longint       point_edge[longint];
+  longint       last_count[int];
+  longint       pilot_beat_cycle;
+  longint       pilot_lead[int];
+  int           turnarounds_exact;
+
+  // Output passes without waits, and updates that follow them bin by bin
+  longint       pass_first[int];
+  longint       pass_prev[int];
+  int           pass_spacing[int];
+  bit           pass_even[int];
+  bit           follow_on[int];
+  bit           follow_done[int];
+  int           follow_checked;
+
   // Output beats whose buffer word may hold a flipped double error, by
   // packet and tone index, and the beats where the flip was seen
   logic [23:0]  flip_watch[longint];
@@ -349,6 +386,94 @@ module giewont_cet_tb;
     tone_energy     += real'($signed(data[11:0])) ** 2 + real'($signed(data[23:12])) ** 2;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Cycle timing
+  // --------------------------------------------------------------------------
+
+  function automatic bit points_complete(int g);
+    return points_sent.exists(g) && points_sent[g] >= packets[g_packet[g]].d_bins;
+  endfunction
+
+  // U(d) may need a point once d + 1 has arrived, until every point of d is sent
+  function automatic bit decoder_may_wait();
+    while (open_g + 1 < next_g && points_complete(open_g)) open_g++;
+    for (int g = open_g; g + 1 < next_g; g++)
+      if (!points_complete(g)) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit standard_pilots(cet_packet p);
+    for (int i = 0; i < 16; i++)
+      if (p.cfg.pilot_bin[i] != MODEL_HE80_PILOTS[i]) return 0;
+    return 1;
+  endfunction
+
+  function automatic int highest_pilot(cet_packet p);
+    for (int k = 1023; k >= 0; k--)
+      if (p.kinds[k] == 1) return k;
+    return -1;
+  endfunction
+
+  // Starts U(d) right behind O(d + 1) when its first two points were at the
+  // input before O(d + 1) began and U(d - 1) ran right behind O(d) to its end
+  function automatic bit follow_starts(int g, int first_g);
+    longint first = pass_first[first_g];
+    if (!g_packet.exists(g) || g_packet[g] != g_packet[first_g] || g_symbol[g] + 1 != g_symbol[first_g]) return 0;
+    if (!points_flow.exists(g) || !points_flow[g] || points_sent[g] < 2) return 0;
+    if (point_edge[(longint'(g) << 11) | 0] > first - 7 || point_edge[(longint'(g) << 11) | 1] > first - 6) return 0;
+    if (eq_stop_last >= first - 12) return 0;
+    if (packets[g_packet[g]].period != 0 && g_symbol[first_g] % packets[g_packet[g]].period == 0) return 0;
+    if (packets[g_packet[g]].period != 0 && g_symbol[g] % packets[g_packet[g]].period == 0) return 1;
+    if (g_symbol[g] == 0) return 1;
+    return follow_done.exists(g - 1) && follow_done[g - 1];
+  endfunction
+
+  // Output beat b of g taken on this edge. While U(g - 1) follows this pass,
+  // the handshake of point m + 2 comes four edges before the beat of the
+  // bin of point m.
+  function automatic void pass_step(int g, int b);
+    int        k;
+    int        m;
+    int        u;
+    longint    key;
+    cet_packet p;
+    if (b == 0) begin
+      pass_first[g]   = cycle;
+      pass_spacing[g] = 0;
+      pass_even[g]    = 1;
+      u               = g - 1;
+      follow_on[u]    = follow_starts(u, g);
+    end else begin
+      if (b == 1) pass_spacing[g] = int'(cycle - pass_prev[g]);
+      if (cycle - pass_prev[g] != pass_spacing[g] || pass_spacing[g] < 1 || pass_spacing[g] > 2) pass_even[g] = 0;
+    end
+    pass_prev[g] = cycle;
+    if (eq_stop_last >= pass_first[g] - 12) pass_even[g] = 0;
+
+    u = g - 1;
+    if (!follow_on.exists(u) || !follow_on[u]) return;
+    if (!pass_even[g] || !points_flow[u]) begin
+      follow_on[u] = 0;
+      return;
+    end
+    p = packets[g_packet[u]];
+    k = b / 2;
+    if (b % 2 == 0 && p.kinds[k] == 2) begin
+      m   = p.slot[k];
+      key = (longint'(u) << 11) | longint'(m + 2);
+      if (m + 2 < p.d_bins) begin
+        follow_checked++;
+        if (!point_edge.exists(key) || point_edge[key] != cycle - 4) begin
+          fail($sformatf("packet %0d: point %0d of data symbol %0d taken %s, expected 4 edges before output beat %0d of data symbol %0d (Interface specification, section 7.3)",
+                         p.id, m + 2, g_symbol[u], point_edge.exists(key) ? $sformatf("%0d edges before", cycle - point_edge[key]) : "not yet",
+                         b, g_symbol[g]));
+          follow_on[u] = 0;
+        end
+      end
+    end
+    if (b == 2047) follow_done[u] = points_complete(u);
+  endfunction
+
   logic         eq_valid_q;
   logic         eq_ready_q;
   logic [151:0] eq_data_q;
@@ -389,6 +514,8 @@ module giewont_cet_tb;
     logic [151:0] expected_beat;
     logic [151:0] flipped_beat;
     longint       flip_key;
+    bit           may_wait;
+    int           expected_turnaround;
 
     // R0 samples rst_n low first and R1 samples it high again
     if (!rst_n && rst_n_sampled) begin
@@ -398,6 +525,17 @@ module giewont_cet_tb;
     end
     if (rst_n && !rst_n_sampled) reset_r1 = cycle;
     rst_n_sampled = rst_n;
+    if (reset_r1 < 0) begin
+      count_known    = 0;
+      first_beat_due = 0;
+    end else if (cycle == reset_r1) begin
+      count_known    = 1;
+      run_edges      = 0;
+      first_beat_due = 1;
+      eq_stop_prev   = 0;
+      open_g         = next_g;
+    end
+    may_wait = decoder_may_wait();
     tone_zone = cycle >= reset_r0 + 1 && (reset_r1 < 0 || cycle <= reset_r1 + 2);
     eq_zone   = cycle >= reset_r0 + 2 && (reset_r1 < 0 || cycle <= reset_r1 + 2);
     if (reset_r1 >= 0 && cycle == reset_r1 + 2) init_done = 1;
@@ -405,6 +543,9 @@ module giewont_cet_tb;
     // No beat is taken while the logic behind a port is in reset
     if (tone_zone && tone_ready_s === 1'b1)
       fail("s_tone_tready high while the core is in reset");
+    if (reset_r1 >= 0 && cycle == reset_r1 + 3 && (tone_ready_s !== 1'b1 || reenc_ready_s !== 1'b1))
+      fail($sformatf("s_tone_tready %b and s_reenc_tready %b after edge R1 + 2, both must have risen (Interface specification, section 5.1)",
+                     tone_ready_s, reenc_ready_s));
     if (tone_zone && reenc_ready_s === 1'b1)
       fail("s_reenc_tready high while the core is in reset");
     if (eq_zone && eq_valid_s === 1'b1)
@@ -442,6 +583,14 @@ module giewont_cet_tb;
     eq_data_q  = eq_data_s;
     eq_last_q  = eq_last_s;
 
+    // The first beat after a reset rises an even number of edges after R1
+    if (first_beat_due && init_done && eq_valid_s === 1'b1) begin
+      first_beat_due = 0;
+      if (count_known && run_edges % 2 != 0)
+        fail($sformatf("first output beat after the reset offered on edge R1 + %0d, an odd number of running edges (Interface specification, section 7.2)",
+                       cycle - 1 - reset_r1));
+    end
+
     // Turnaround counts edges from the last tone handshake to the first edge sampling m_eq_tvalid high
     if (init_done && eq_valid_s === 1'b1 && score_queue.size() > 0 && score_beat == 0
         && !first_valid_seen.exists(score_queue[0].g)) begin
@@ -457,6 +606,20 @@ module giewont_cet_tb;
         if (turnaround > TURNAROUND_LIMIT)
           fail($sformatf("turnaround of data symbol %0d (packet %0d) is %0d cycles, limit %0d",
                          score_queue[0].d, pkt, turnaround, TURNAROUND_LIMIT));
+
+        // Exact where the last pilot came early and no hold can have stopped an edge
+        if (pilot_lead[g] >= PILOT_LEAD && hold_possible_last <= last_tone_cycle[g]) begin
+          if (turnaround != 11 && turnaround != 12)
+            fail($sformatf("turnaround of data symbol %0d (packet %0d) is %0d cycles, expected 11 or 12 (Interface specification, section 7.2)",
+                           score_queue[0].d, pkt, turnaround));
+          else if (last_count[g] >= 0) begin
+            expected_turnaround = last_count[g] % 2 == 1 ? 11 : 12;
+            turnarounds_exact++;
+            if (turnaround != expected_turnaround)
+              fail($sformatf("turnaround of data symbol %0d (packet %0d) is %0d cycles, expected %0d from the running edges since R1 (Interface specification, section 7.2)",
+                             score_queue[0].d, pkt, turnaround, expected_turnaround));
+          end
+        end
       end
     end
 
@@ -512,6 +675,7 @@ module giewont_cet_tb;
           residual_step(p, r.d, score_beat, eq_data_s);
         signature = crc_step(signature, eq_data_s);
         beats_checked++;
+        pass_step(r.g, score_beat);
         if (score_beat == 0) begin
           out_first_cycle[r.g] = cycle;
           if (track_watch && (p.period == 0 ? r.d == 0 : r.d % p.period == 0))
@@ -572,6 +736,8 @@ module giewont_cet_tb;
           if (group_watch) group_watch_queue.push_back(data_since_reset);
         end
         if (b == 2047 && sym < p.symbol_data.size() && p.symbol_data[sym] == 1) despread_open = 0;
+        if (b == 0) pilot_beat_cycle = -1;
+        if (b == 2 * highest_pilot(p) + 1) pilot_beat_cycle = cycle;
         if (b == 0 && sym < p.symbol_data.size()) begin
           p.symbol_first_cycle[sym] = cycle;
           if (p.symbol_data[sym] == 0 && p.symbol_index[sym] == 0 && data_since_group && !reset_pending) begin
@@ -592,6 +758,12 @@ module giewont_cet_tb;
           data_since_reset++;
           last_tone_cycle[g]  = cycle;
           first_tone_cycle[g] = p.symbol_first_cycle[sym];
+          g_packet[g]         = p.id;
+          g_symbol[g]         = r.d;
+          points_sent[g]      = 0;
+          points_flow[g]      = 1;
+          last_count[g]       = count_known ? run_edges : -1;
+          pilot_lead[g]       = pilot_beat_cycle < 0 ? 0 : cycle - pilot_beat_cycle;
           output_idle[g]      = score_queue.size() == 0;
           score_queue.push_back(r);
           owed_queue.push_back(r);
@@ -603,7 +775,20 @@ module giewont_cet_tb;
     if (s_reenc_tvalid === 1'b1 && reenc_ready_s === 1'b1) begin
       last_progress = cycle;
       last_point_cycle = cycle;
-    end
+      if (point_meta_g >= 0 && points_sent.exists(point_meta_g)) begin
+        point_edge[(longint'(point_meta_g) << 11) | longint'(points_sent[point_meta_g])] = cycle;
+        points_sent[point_meta_g]++;
+        sending_g = point_meta_g;
+      end
+    end else if (s_reenc_tvalid !== 1'b1 && sending_g >= 0 && points_sent.exists(sending_g) && !points_complete(sending_g))
+      points_flow[sending_g] = 0;
+
+    // Inside a symbol the tone stream waits only on an edge that the hold
+    // stops; at a symbol start it waits at the third beat
+    if (init_done && !reset_pending && cycle > reset_r1 + 3 && s_tone_tvalid === 1'b1 && tone_ready_s === 1'b0
+        && tone_meta_id >= 0 && tone_meta_index % 2048 != 2 && standard_pilots(packets[tone_meta_id]) && !edge_may_hold)
+      fail($sformatf("s_tone_tready low at beat %0d of a symbol after an edge that no hold stopped (Interface specification, sections 2.2 and 7.1)",
+                     tone_meta_index % 2048));
 
     // Event trace for debugging
     if (trace_events) begin
@@ -620,6 +805,19 @@ module giewont_cet_tb;
         note($sformatf("trace: point taken, tlast %b tuser %b", s_reenc_tlast, s_reenc_tuser));
       if (s_reenc_tvalid === 1'b1 && reenc_ready_s === 1'b1) trace_points_active = !(s_reenc_tlast === 1'b1);
     end
+
+    // This edge runs unless the edge before saw a stop or an update may wait for a point
+    if (reset_r1 >= 0 && cycle > reset_r1) begin
+      edge_may_hold = eq_stop_prev || may_wait;
+      if (edge_may_hold) hold_possible_last = cycle;
+      if (count_known && !eq_stop_prev) begin
+        if (may_wait) count_known = 0;
+        else run_edges++;
+      end
+    end else
+      edge_may_hold = 1;
+    eq_stop_prev = init_done && eq_valid_s === 1'b1 && m_eq_tready !== 1'b1;
+    if (eq_stop_prev) eq_stop_last = cycle;
 
     cycle = cycle + 1;
   end
@@ -737,7 +935,7 @@ module giewont_cet_tb;
     endcase
   endfunction
 
-  task automatic point_beat(logic [39:0] data, logic last, logic user, bit junk, output bit taken);
+  task automatic point_beat(logic [39:0] data, logic last, logic user, bit junk, int g, output bit taken);
     taken = 0;
     forever begin
       @(negedge clk);
@@ -747,6 +945,7 @@ module giewont_cet_tb;
       s_reenc_tlast  = last;
       s_reenc_tuser  = user;
       s_reenc_tvalid = 1'b1;
+      point_meta_g   = junk ? -1 : g;
       if (s_reenc_tready === 1'b1) begin
         taken = 1;
         break;
@@ -809,7 +1008,7 @@ module giewont_cet_tb;
         last = 1'b1;
         late_tlast_pending = 0;
       end
-      point_beat(p.points[r.d * count + m], last, user, 0, taken);
+      point_beat(p.points[r.d * count + m], last, user, 0, r.g, taken);
       if (!taken) break;
       decoder_in_symbol = 1;
       if (m == count - 1) last_point_of[r.g] = cycle;
@@ -825,7 +1024,7 @@ module giewont_cet_tb;
         late_tlast_pending = 0;
         if (decoder_junk) begin
           bit taken;
-          point_beat(40'({stall_rng.next(), stall_rng.next()}), 1'b0, 1'b0, 1, taken);
+          point_beat(40'({stall_rng.next(), stall_rng.next()}), 1'b0, 1'b0, 1, -1, taken);
         end else begin
           @(negedge clk);
           s_reenc_tvalid = 1'b0;
@@ -2539,6 +2738,7 @@ module giewont_cet_tb;
     $display("turnaround: %0d symbols with idle output, largest %0d cycles", turnaround_count, turnaround_max);
     $display("TRACK checked after %0d groups", tracks_checked);
     $display("HE-LTF groups despread %0d, UPDATES and DROPS read %0d times inside them", despread_windows, group_counts_checked);
+    $display("cycle timing: %0d turnarounds exact, %0d points timed against the output pass", turnarounds_exact, follow_checked);
     if (tone_energy > 0.0)
       $display("tracking residual %0.1f dB below the corrected tones on data bins", 10.0 * $log10(tone_energy / (residual_energy + 1.0e-9)));
     if (apb_accesses > 0)
@@ -2661,6 +2861,19 @@ module giewont_cet_tb;
     tracks_checked      = 0;
     eq_valid_q          = 0;
     eq_ready_q          = 0;
+    eq_stop_prev        = 0;
+    eq_stop_last        = -100;
+    edge_may_hold       = 1;
+    hold_possible_last  = 0;
+    count_known         = 0;
+    run_edges           = 0;
+    first_beat_due      = 0;
+    open_g              = 0;
+    point_meta_g        = -1;
+    sending_g           = -1;
+    pilot_beat_cycle    = -1;
+    turnarounds_exact   = 0;
+    follow_checked      = 0;
     eq_data_q           = '0;
     eq_last_q           = 0;
     reset_bench_state();

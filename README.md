@@ -100,19 +100,23 @@ P9, which agree.
 
 ## Known weaknesses
 
-- Surviving mutants (runs P8 and P9): the reset value of the registered
-  equalizer hold (21) shifts the output and update parity by one cycle
-  after a reset, and the update condition of the output read bin (108)
-  moves the cycle on which the decoder hold rises; the interface gives only
-  bounds for those cycles, so no bench check catches them. The despread
-  index hold (97) needs a hold during a despread; the bench checks in every
+- Surviving mutants: the despread index hold (97) needs a hold during a
+  despread, which the ordering rules exclude. The bench checks in every
   HE-LTF group that no update runs and no output is offered while it
-  despreads, which holds at two lanes but was not examined at four. The
-  pilot queue's entry_valid stuck at 1 (98) changes no port in any run and
-  needs a proof rather than a bench assertion.
-- The interface says a tone stream waits at the second beat of an HE-LTF
-  group, but the RTL takes that beat into its skid buffer and waits at the
-  third; the text or the RTL needs a decision.
+  despreads; this was run at two lanes by sign-off and once at four lanes
+  on a scratch build, where all ten runs passed (not repeated by make). The
+  pilot queue's entry_valid stuck at 1 (98) changes no port: `make
+  check-mutant-proof` proves the channel store with that mutant equal to
+  the RTL at its ports from reset, with a register relation given as hints
+  and unreset registers starting alike in both designs (tools/README.rst).
+  Survivors 21 and 108 of runs P8 and P9 are caught by the cycle rules of
+  the Interface Specification, section 7.
+- The cycle rules of the Interface Specification, section 7, are checked
+  where the bench can tell from the ports that no hold stopped an edge. The
+  exact turnaround is checked for the first data symbol after each reset
+  only, the update timing only where the points wait at the input (decoder
+  and holds runs), and the release of the decoder hold is stated from the
+  RTL and not checked to the edge.
 - About 12,600 inverters stand behind the QN-only flops, because registers
   keep their polarity for the equivalence proofs.
 - DRC runs on 128 of the die's 640 windows a draw; the draws of runs P7 and
