@@ -19,11 +19,11 @@ POWER_SOURCES  := signoff/power_sources.toml
 .PHONY: checks checks-fail
 checks: check-scan check-capture check-reset check-counters check-slvt power-sources check-mutant-proof
 checks-fail: check-scan-fails check-capture-fails check-reset-fails check-counters-fails check-slvt-fails \
-    check-bumps-fails check-mutant-proof-fails
+    check-bumps-fails check-mutant-proof-fails check-bench-fails
 
 # Expects the check to fail and its log to hold the pattern.
 EXPECT_FAIL = if ($(1)) > $(2) 2>&1; then cat $(2); echo "$(3) passed a broken input"; false; \
-    else grep -E "$(4)" $(2); echo "$(3) fails on it, as it must"; fi
+    else grep -E "$(4)" $(2) && echo "$(3) fails on it, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -146,6 +146,26 @@ check-mutant-proof-fails: $(MUTANT_INPUTS) tests/cases/word_ready_valid0.edit
 	if [ $$status -eq 1 ] && grep -q "Found difference for PO: acc_valid" $(MUTANT_BUILD)/word_ready_valid0.out; then \
 	    echo "mutant proof fails on it, as it must"; \
 	else echo "mutant proof ended with $$status, not with a difference on acc_valid"; false; fi
+
+# ----------------------------------------------------------------------------
+# Cycle timing rules of the testbench
+# ----------------------------------------------------------------------------
+
+# Each case breaks one timing rule of the Interface specification in a copy
+# of the RTL, and the run that covers the rule must fail with its section.
+BENCH_CASE = THREADS=$(THREADS) tools/bench_case.sh tests/cases/$(1).patch $(CELL_MODELS) $(CHECKS_BUILD)/$(1) $(2)
+
+.PHONY: check-bench-fails
+check-bench-fails: $(RTL_FILES) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call EXPECT_FAIL,$(call BENCH_CASE,tready_late_reset,+test=workload +lanes=2), \
+	    $(CHECKS_BUILD)/tready_late_reset.log,reset exit check,section 5\.1)
+	@$(call EXPECT_FAIL,$(call BENCH_CASE,hold_reset_high,+test=workload +lanes=2), \
+	    $(CHECKS_BUILD)/hold_reset_high.log,first beat check,section 7\.2)
+	@$(call EXPECT_FAIL,$(call BENCH_CASE,read_bin_late,+test=decoder), \
+	    $(CHECKS_BUILD)/read_bin_late.log,update timing check,section 7\.3)
+	@$(call EXPECT_FAIL,$(call BENCH_CASE,tone_ready_late_release,+test=stalls), \
+	    $(CHECKS_BUILD)/tone_ready_late_release.log,tone acceptance check,sections 2\.2 and 7\.1)
 
 # ----------------------------------------------------------------------------
 # Layout scripts: SLVT share and bump feed points
