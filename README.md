@@ -103,8 +103,8 @@ P9, which agree.
 - Surviving mutants: the despread index hold (97) needs a hold during a
   despread, which the ordering rules exclude. The bench checks in every
   HE-LTF group that no update runs and no output is offered while it
-  despreads; this was run at two lanes by sign-off and once at four lanes
-  on a scratch build, where all ten runs passed (not repeated by make). The
+  despreads, at two lanes in sign-off's runs and at four in `make
+  check-lanes4`, which runs all ten on the RTL with that default. The
   pilot queue's entry_valid stuck at 1 (98) changes no port: `make
   check-mutant-proof` proves the channel store with that mutant equal to
   the RTL at its ports from reset, with a register relation given as hints
