@@ -17,9 +17,9 @@ POWER_SOURCES  := signoff/power_sources.toml
 # Each check passes alone; its -fails twin runs it on a broken input from
 # tests/cases/ and passes only if the check fails there for that reason.
 .PHONY: checks checks-fail
-checks: check-scan check-capture check-reset check-counters check-slvt power-sources check-mutant-proof
+checks: check-scan check-capture check-reset check-counters check-slvt power-sources check-mutant-proof check-lanes4
 checks-fail: check-scan-fails check-capture-fails check-reset-fails check-counters-fails check-slvt-fails \
-    check-bumps-fails check-mutant-proof-fails check-bench-fails
+    check-bumps-fails check-mutant-proof-fails check-bench-fails check-lanes4-fails
 
 # Expects the check to fail and its log to hold the pattern.
 EXPECT_FAIL = if ($(1)) > $(2) 2>&1; then cat $(2); echo "$(3) passed a broken input"; false; \
@@ -166,6 +166,29 @@ check-bench-fails: $(RTL_FILES) $(CELL_MODELS)
 	    $(CHECKS_BUILD)/read_bin_late.log,update timing check,section 7\.3)
 	@$(call EXPECT_FAIL,$(call BENCH_CASE,tone_ready_late_release,+test=stalls), \
 	    $(CHECKS_BUILD)/tone_ready_late_release.log,tone acceptance check,sections 2\.2 and 7\.1)
+
+# Every run of the testbench at four lanes, on a copy of the RTL with that
+# default. The twin lets an HE-LTF group start beside an update, which the
+# group watcher must report.
+LANES4_BUILD := $(CHECKS_BUILD)/lanes4
+LANES4_RUNS   = python3 -c 'import json; print("\n".join(a.replace("+lanes=2", "+lanes=4") \
+    for a in json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: check-lanes4 check-lanes4-fails
+check-lanes4: $(RTL_FILES) $(CELL_MODELS) tests/cases/lanes4.patch
+	@mkdir -p $(LANES4_BUILD)
+	@runs=$$($(LANES4_RUNS)) || exit 1; [ -n "$$runs" ] || { echo "no bench runs in design.json"; exit 1; }; \
+	printf '%s\n' "$$runs" | { status=0; index=0; while read -r args; do \
+	    index=$$((index + 1)); \
+	    if THREADS=$(THREADS) tools/bench_case.sh tests/cases/lanes4.patch $(CELL_MODELS) $(LANES4_BUILD)/run$$index $$args \
+	        > $(LANES4_BUILD)/run$$index.log 2>&1; then echo "PASS  four lanes: $$args"; \
+	    else cat $(LANES4_BUILD)/run$$index.log; echo "FAIL  four lanes: $$args"; status=1; fi; \
+	done; exit $$status; }
+
+check-lanes4-fails: $(RTL_FILES) $(CELL_MODELS) tests/cases/lanes4_group_early.patch
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call EXPECT_FAIL,$(call BENCH_CASE,lanes4_group_early,+test=workload +lanes=4), \
+	    $(CHECKS_BUILD)/lanes4_group_early.log,group watcher at four lanes,cycles into a group despread)
 
 # ----------------------------------------------------------------------------
 # Layout scripts: SLVT share and bump feed points
