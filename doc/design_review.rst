@@ -14,8 +14,9 @@ specifications.
 The findings of the first review are listed in the following table, serious
 ones first. The last column names the testbench run (``+test=NAME``) or flow
 run that covers each case. Every named testbench run passed in the whole
-sign-off run P8 (commit eea2501), on the RTL and on the synthesized and
-routed netlists, and the flow figures named are those of run P8. No row is
+sign-off run P10 (commit 88a7bae), on the RTL and on the synthesized and
+routed netlists, and the flow figures named are those of run P10, whose
+layout is that of run P8 (commit eea2501) rebuilt unchanged. No row is
 open.
 
 ====  ======================================================  ========  ===========================================================  ==============================================
@@ -34,16 +35,16 @@ R6    Points owed at a reset misaligned later updates.        serious   ``s_reen
                                                                         to it; REENC_FRAME on a wrong TLAST.
 R7    Points below 1024-QAM do not lie on the 1024-QAM grid.  serious   Per-stream modulation, levels of that constellation, six-    ``workload`` (mixed modulations)
                                                                         entry normalisation table.
-R8    The register budget left out flop overhead and skew.    serious   Budget re-derived (725 ps); synthesis aims at 640 ps.        run P8 sign-off slack, +32.2 ps at SS
-R9    Rows in a macro channel with no M9 strap are cut off.   serious   An M9 VDD and VSS pair over every channel with rows.         floorplan check; run P8 drop 1.66% of 2%
+R8    The register budget left out flop overhead and skew.    serious   Budget re-derived (725 ps); synthesis aims at 640 ps.        run P10 sign-off slack, +32.2 ps at SS
+R9    Rows in a macro channel with no M9 strap are cut off.   serious   An M9 VDD and VSS pair over every channel with rows.         floorplan check; run P10 drop 1.66% of 2%
 R10   FFT and decoder tone orders differed.                   minor     One order, FFT bin order, on all three streams.              every run (the bench decoder uses bin order)
 R11   The pilot solve needs four quotients and started late.  minor     Four dividers in parallel, starting at the last pilot.       ``errors`` (pilot in bin 1023), ``pilots``
 R12   A registered tready is high in the first reset cycle.   minor     tready falls on the edge that samples ``rst_n`` low.         ``resets``
 R13   A hold from ``m_eq_tready`` alone froze updates.        minor     The equalizer hold comes from a beat not taken.              ``decoder`` (tready low while idle)
 R14   Zero pilot energy, zero grid energy and the missing     minor     Unity gain and PILOT_ZERO; entry 0 and GRID_ZERO; the        ``errors``
       previous grid had no defined result.                              preamble uses FF_INIT.
-R15   166.6 um is off the M4 track grid.                      minor     Macro origins snapped to the 0.048 um grid.                  floorplan check in CI; run P8 routing
-R16   The third tone buffer's pins faced a pinless side.      minor     A channel of at least 6 um before the first bank.            floorplan check; run P8 routing
+R15   166.6 um is off the M4 track grid.                      minor     Macro origins snapped to the 0.048 um grid.                  floorplan check in CI; run P10 routing
+R16   The third tone buffer's pins faced a pinless side.      minor     A channel of at least 6 um before the first bank.            floorplan check; run P10 routing
 ====  ======================================================  ========  ===========================================================  ==============================================
 
 2. Second review

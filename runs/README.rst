@@ -20,6 +20,7 @@ P6     2948168     GDS           53,787          +48.7     0         +6.2     0 
 P7     aa68c60     GDS           53,787          +48.7     0         +6.2     0         0      10,338          56.8%   p7_freeze.rst
 P8     eea2501     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p8_review_fixes.rst
 P9     bd16354     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p9_release.rst
+P10    88a7bae     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p10_test_strength.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -28,4 +29,5 @@ router's figures and a drop estimate; it has no sign-off run of its own.
 The worst endpoints of the layouts of runs P7 and P8, by class, and their
 clock insertion by stage are recorded in p7_timing_paths.rst and
 p8_timing_paths.rst (``make timing-record``, part of ``make signoff`` from
-run P8 on).
+run P8 on). Run P10 rebuilt the layout of run P8 unchanged, and its timing
+record equals p8_timing_paths.rst.

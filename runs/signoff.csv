@@ -12,7 +12,7 @@ giewont_cet,exceptions,10
 giewont_cet,hold_slack_ns,0.008377
 giewont_cet,max_delays_ns,0.943
 giewont_cet,period_ns,0.943
-giewont_cet,power_mw,71.1487
+giewont_cet,power_mw,71.1489
 giewont_cet,setup_slack_ns,0.032186
 giewont_cet,symbol_cycles_at_four_lanes,2047.5
 giewont_cet,synth_cells,53227

@@ -13,12 +13,15 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 
 The picture is made by `make picture` from the final DEF (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: release 1.0, signed off (run P8).** A whole sign-off run on the
-routed layout of commit eea2501 ended in SIGNOFF PASS: 29 checks passed, both
+**Status: signed off (run P10, commit 88a7bae).** A whole sign-off run from
+a clean clone of commit 88a7bae ended in SIGNOFF PASS: 29 checks passed, both
 modes at every corner, and five had nothing to judge (no frozen design, no
 antenna rules in the kit, one level, no planted faults, and the figures'
-record, which that run wrote). The own checks, the read-back of the timing
-models and the timing record passed after it. The block is flat and has one
+record, which that run wrote). Its layout is that of run P8 (commit eea2501),
+rebuilt unchanged; since then only the testbench, the Interface
+Specification and the own checks changed (runs/p10_test_strength.rst). The
+own checks, the read-back of the timing models and the timing record passed
+after it. The block is flat and has one
 level, so that run's timing is also its flat timing. Timing, power and drop
 that touch the SRAMs rest on their typical-only views and the
 specification's power estimates, so they are estimates. signoff/pending is
@@ -49,7 +52,8 @@ in the following table.
 The targets of the statement of work are listed against the measured
 figures. "Bench" figures come from the testbench runs that sign-off makes;
 P-runs are recorded in runs/. Unless a row says otherwise, the figure comes
-from run P8 (commit eea2501).
+from run P10 (commit 88a7bae), whose figures equal those of run P8 (commit
+eea2501) but for the mutants and the fourth decimal of the power.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -72,7 +76,7 @@ from run P8 (commit eea2501).
 | Equivalence | netlist equal to the RTL | placed netlist proved equal to the RTL with unknowns free; routed netlist proved equal to the synthesized one; 1,119 of 35,960 points of the direct comparison rest on 20,000 random cycles | `make equiv`, sign-off equiv and rtl | met |
 | Gate-level simulation | every run on the synthesized and final netlists | 20 of 20 | sign-off gatesim | met |
 | Coverage | 90% of lines and branches | 98.7% lines, 98.0% branches | sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 96.7%, 85% in control logic | sign-off mutants | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%); survivors 97 and 98, see Known weaknesses | sign-off mutants | met |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | LEF and Liberty committed and equal to each build; models within 8 ps (optimistic) and 30 ps (pessimistic) of the routed block at 342 ports | sign-off rebuilt, `make check-models` | met |
 | Power at the workload | (reported) | 71.1 mW, 47.5 mW of it in the SRAMs (Liberty plus the specification's estimates) | sign-off power | estimate |
 
@@ -95,8 +99,10 @@ commit with an empty HOME ended in SIGNOFF PASS with the release bars (30
 checks passed, four had nothing to judge), and its `record` check found
 every figure equal to those of run P8 in runs/signoff.csv
 (runs/p9_release.rst). The own checks, the model read-back and the timing
-record passed after it. The figures in this README are those of runs P8 and
-P9, which agree.
+record passed after it. Run P10, on commit 88a7bae after the release, adds
+stronger tests on the same layout; the figures in this README are those of
+runs P8, P9 and P10, which agree but for the mutants (96.7% in runs P8 and
+P9, 100% in run P10) and the power's fourth decimal.
 
 ## Known weaknesses
 
@@ -110,7 +116,7 @@ P9, which agree.
   the RTL at its ports from reset, with a register relation given as hints
   and unreset registers starting alike in both designs (tools/README.rst).
   Survivors 21 and 108 of runs P8 and P9 are caught by the cycle rules of
-  the Interface Specification, section 7.
+  the Interface Specification, section 7, in run P10.
 - The cycle rules of the Interface Specification, section 7, are checked
   where the bench can tell from the ports that no hold stopped an edge. The
   exact turnaround is checked for the first data symbol after each reset
@@ -130,8 +136,10 @@ P9, which agree.
   outputs and crossings are not checked by it, and capture timing has no
   constraints of its own. Counter wrap is checked on the register block
   alone, because 2^32 events do not fit the top-level bench.
-- The hold margin at FF is thin (+8.4 ps, an SRAM input); the SRAMs' views
-  are typical-only and ask for a flat 50 ps hold (runs/p7_timing_paths.rst).
+- The hold margin at FF is thin: +8.4 ps on scan links, where a flop's QN
+  drives the next flop's SI directly, and +11.1 ps at an SRAM input; the
+  SRAMs' views are typical-only and ask for a flat 50 ps hold
+  (runs/p8_timing_paths.rst).
 
 ## Layout of the repository
 
