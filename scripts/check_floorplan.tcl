@@ -41,9 +41,11 @@ proc overlaps {a b} {
 }
 
 # Targets of the specification
-set target_utilization 0.53
-set utilization_margin 0.01
+set freeze_utilization 0.529
+set utilization_limit  0.54
 set target_aspect      1.6
+set released_die       {311.04 196.02}
+set released_core      {306.72 191.70}
 set macro_grid         0.048
 set macro_halo         2.0
 set buffer_gap         6.0
@@ -63,6 +65,18 @@ set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
 judge [expr {abs($aspect - $target_aspect) < 0.02}] [format "outline %.2f:1, core %.1f x %.1f um" \
     $aspect [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 
+# The chip places the block by its released outline, which never moves.
+proc same_size {size width height} {
+    lassign $size released_width released_height
+    expr {abs($width - $released_width) < 0.0005 && abs($height - $released_height) < 0.0005}
+}
+judge [same_size $released_die [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]] \
+    [format "die %.2f x %.2f um, released %.2f x %.2f um" [expr {$die_right - $die_left}] \
+         [expr {$die_top - $die_bottom}] {*}$released_die]
+judge [same_size $released_core [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]] \
+    [format "core %.2f x %.2f um, released %.2f x %.2f um" [expr {$core_right - $core_left}] \
+         [expr {$core_top - $core_bottom}] {*}$released_core]
+
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -78,11 +92,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {$stage eq "floorplan"} {
-    # The outline is frozen, so this holds each new netlist to the
-    # specification's starting utilization within one point.
-    judge [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-        [format "starting utilization %.2f%% of the frozen core, target %.0f%% +- %.0f" \
-             [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]
+    # The outline was set for 53% at the freeze and stays; a smaller netlist
+    # passes, and one that no longer fits the released core fails.
+    judge [expr {$utilization <= $utilization_limit}] \
+        [format "starting utilization %.2f%% of the released core (%.1f%% at the freeze), at most %.0f%%" \
+             [expr {100 * $utilization}] [expr {100 * $freeze_utilization}] [expr {100 * $utilization_limit}]]
 } else {
     puts [format "NOTE  utilization after placement %.1f%%" [expr {100 * $utilization}]]
 }
