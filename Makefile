@@ -34,15 +34,17 @@ ci:
 	$(MAKE) --no-print-directory checks checks-fail check-floorplan-fails
 
 # Synthesis through GDS and the hand-off views, the sign-off command, the
-# design's own checks, the read-back of the timing models and the timing
-# record, in that order. The views come first because sign-off compares the
-# committed ones with them. Make stops at the first part that fails; make -k
-# goes on with the other parts and still fails.
+# design's own checks, the read-back of the timing models, their comparison
+# with those of release 1.0 and the timing record, in that order. The views
+# come first because sign-off compares the committed ones with them. Make
+# stops at the first part that fails; make -k goes on with the other parts
+# and still fails.
 RECORD  ?= 0
 RELEASE ?= 0
 
 .PHONY: signoff signoff-run
-signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails .WAIT timing-record
+signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails \
+    .WAIT check-views-release .WAIT check-views-release-fails .WAIT timing-record
 
 .PHONY: checks-final
 checks-final:

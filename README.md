@@ -88,8 +88,12 @@ and the SDC into `build/flow/handoff/`. The LEF abstract and the two timing
 models are also committed in views/, as generated files that `make
 views-commit` copies; sign-off's `rebuilt` check holds them equal to the
 views of its own build, and `make check-models` times each model in a top
-against the routed block. doc/integration.rst describes the block for chip
-integration.
+against the routed block. The chip is timed on the models of release 1.0,
+kept unchanged in views/release_1.0/. `make check-views-release` fails if a
+new model's ports or arcs differ from theirs, or if a setup or hold time
+grows, a clock insertion moves, an SS output delay grows or an FF output
+delay shrinks by more than 5 ps. doc/integration.rst describes the block for
+chip integration.
 
 ## Release
 
@@ -154,7 +158,7 @@ P9, 100% in run P10) and the power's fourth decimal.
 | scripts/ | the project's own checks: floorplan and scan targets, scan shift, scan capture, reset and counter wrap benches, SLVT share, bump model, model read-back, timing record, pin tables |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface specification, design review, integration notes, power |
-| views/ | committed LEF abstract and SS and FF timing models (generated) |
+| views/ | committed LEF abstract and SS and FF timing models (generated); release_1.0/ keeps the models of release 1.0 |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Use
@@ -168,4 +172,5 @@ cases. `make signoff` builds the level from a clean checkout to GDS, ECO
 round included, and the hand-off views, runs the whole sign-off (`RECORD=1`
 records its figures in runs/signoff.csv, `RELEASE=1` adds the release
 bars), then the own checks on the routed netlist, the read-back of the
-timing models and the timing record. `make place` builds the placed design.
+timing models, their comparison with those of release 1.0 and the timing
+record. `make place` builds the placed design.
