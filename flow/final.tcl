@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/flow.tcl
-load_stage 5_4_eco {SS FF}
+load_stage 5_6_swap {SS FF}
 
 global_connect
 check_placement -verbose
@@ -44,3 +44,15 @@ unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/final_drv_scan_en.rpt
 read_built_constraints
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Leakage at SS, 100 C
+# ----------------------------------------------------------------------------
+
+# The product's leakage budget is set hot. Leakage needs no activity, so the
+# inputs are held still for this report.
+set_power_activity -input -activity 0
+set groups [sta::design_power [sta::find_corner SS]]
+set cell_leakage [expr {[lindex $groups 6] + [lindex $groups 10] + [lindex $groups 14]}]
+puts [format "Leakage at SS, 100 C: standard cells %.3f mW, SRAM views %.3f mW" \
+          [expr {1e3 * $cell_leakage}] [expr {1e3 * [lindex $groups 18]}]]

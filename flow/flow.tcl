@@ -47,15 +47,17 @@ proc sram_view {master corner} {
 # Liberty files of one corner, SS or FF.
 proc corner_liberty_files {corner} {
     set files {}
-    foreach vt {LVT SLVT} {
-        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+    foreach vt {LVT SLVT RVT} {
+        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        # The kit's FF view of the simple RVT gates is of another release,
+        # whose arcs differ from the SS view's, so those gates are not used.
+        if {$vt ne "RVT"} {
+            lappend files $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        }
+        lappend files $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
                       $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
                       $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    # the constraints' port driver
-    lappend files $::lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
     foreach master $::macro_masters {
         lappend files [sram_view $master $corner]
     }
@@ -143,6 +145,42 @@ proc read_built_constraints {} {
     set ::clock_tree_built 1
     uplevel #0 [list source $::constraints]
     set_propagated_clock [all_clocks]
+}
+
+# Cells and nets between each port and the registers next to it, and those
+# registers, as three dicts keyed by name. They carry the timing models' port
+# arcs. scan_en is held in the mission constraints and has no arc, and its
+# tree reaches every register.
+proc port_paths {} {
+    set cells     {}
+    set nets      {}
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            foreach iterm [$net getITerms] {
+                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^(SDFH|DFFH|ICG|fakeram)} [[$inst getMaster] getName]]} {
+                    dict set registers [$inst getName] $inst
+                    continue
+                }
+                dict set cells [$inst getName] $inst
+                foreach other [$inst getITerms] {
+                    if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    list $cells $nets $registers
 }
 
 proc save_stage {stage} {
