@@ -17,9 +17,10 @@ POWER_SOURCES  := signoff/power_sources.toml
 # Each check passes alone; its -fails twin runs it on a broken input from
 # tests/cases/ and passes only if the check fails there for that reason.
 .PHONY: checks checks-fail
-checks: check-scan check-capture check-reset check-counters check-slvt power-sources check-mutant-proof check-lanes4
+checks: check-scan check-capture check-reset check-counters check-slvt power-sources check-mutant-proof check-lanes4 \
+    check-rtl-release
 checks-fail: check-scan-fails check-capture-fails check-reset-fails check-counters-fails check-slvt-fails \
-    check-bumps-fails check-mutant-proof-fails check-bench-fails check-lanes4-fails
+    check-bumps-fails check-mutant-proof-fails check-bench-fails check-lanes4-fails check-rtl-release-fails
 
 # Expects the check to fail and its log to hold the pattern.
 EXPECT_FAIL = if ($(1)) > $(2) 2>&1; then cat $(2); echo "$(3) passed a broken input"; false; \
@@ -146,6 +147,89 @@ check-mutant-proof-fails: $(MUTANT_INPUTS) tests/cases/word_ready_valid0.edit
 	if [ $$status -eq 1 ] && grep -q "Found difference for PO: acc_valid" $(MUTANT_BUILD)/word_ready_valid0.out; then \
 	    echo "mutant proof fails on it, as it must"; \
 	else echo "mutant proof ended with $$status, not with a difference on acc_valid"; false; fi
+
+# ----------------------------------------------------------------------------
+# RTL of release 1.0
+# ----------------------------------------------------------------------------
+
+# A file passes if it has release 1.0's SHA-256 sum, and otherwise each of its
+# modules must be proved equal to release 1.0 at its ports from reset. A
+# changed file without a module, the package, fails, since the unchanged
+# modules that import it would pass unproved. hold_ctrl is proved on every
+# run, so that the proof is seen to pass. The twin changes hold_ctrl in a
+# copy of the RTL and passes only on exit 1 with a difference on a hold.
+RTL_RELEASE_COMMIT   := bd16354
+RTL_RELEASE_MANIFEST := views/release_1.0/rtl.sha256
+RTL_RELEASE_BUILD    := $(CHECKS_BUILD)/rtl_release
+RTL_RELEASE_CONTROL  := hold_ctrl
+RTL_RELEASE_INPUTS   := $(RTL_FILES) tools/rtl_release_proof.sh tools/rtl_release_proof.yaml
+RTL_RELEASE_FILES     = git show $(RTL_RELEASE_COMMIT):design.json \
+    | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'
+RTL_RELEASE_PROOF     = THREADS=$(THREADS) tools/rtl_release_proof.sh $(RTL_RELEASE_COMMIT) $(1) $(2) $(3)
+NEEDLESS_HOLD        := $(CHECKS_BUILD)/hold_without_need
+
+.PHONY: rtl-release-manifest
+rtl-release-manifest:
+	files=$$($(RTL_RELEASE_FILES)) && [ -n "$$files" ] || exit 1; \
+	for file in $$files; do \
+	    git rev-parse -q --verify $(RTL_RELEASE_COMMIT):$$file > /dev/null || exit 1; \
+	    sum=$$(git show $(RTL_RELEASE_COMMIT):$$file | sha256sum); \
+	    echo "$${sum%% *}  $$file"; \
+	done > $(RTL_RELEASE_MANIFEST).part && mv $(RTL_RELEASE_MANIFEST).part $(RTL_RELEASE_MANIFEST)
+
+# Sums or proofs of one RTL tree
+RTL_RELEASE_CHECK = \
+    manifest=$(RTL_RELEASE_MANIFEST); root=$(1); work=$(2); \
+    [ -s $$manifest ] || { echo "FAIL  $$manifest is missing or empty"; exit 1; }; \
+    files=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+        && [ -n "$$files" ] || { echo "FAIL  no RTL files in design.json"; exit 1; }; \
+    mkdir -p $$work; status=0; \
+    while read -r sum file rest; do \
+        if ! echo "$$sum" | grep -qE '^[0-9a-f]{64}$$' || [ -z "$$file" ] || [ -n "$$rest" ]; then \
+            echo "FAIL  $$manifest: line not understood: $$sum $$file $$rest"; status=1; \
+        elif [ ! -e "$$root/$$file" ]; then echo "FAIL  $$file of the manifest is gone"; status=1; \
+        elif ! echo " $$files " | grep -qF " $$file "; then echo "FAIL  $$file of the manifest is not in design.json"; status=1; \
+        fi; \
+    done < $$manifest; \
+    \
+    for file in $$files; do \
+        sums=$$(awk -v file=$$file '$$2 == file {print $$1}' $$manifest); \
+        if [ -z "$$sums" ]; then echo "FAIL  $$file is not in the manifest"; status=1; continue; fi; \
+        if [ "$$(echo "$$sums" | wc -l)" -ne 1 ]; then echo "FAIL  $$file is in the manifest twice"; status=1; continue; fi; \
+        if [ ! -f "$$root/$$file" ]; then echo "FAIL  $$file is missing"; status=1; continue; fi; \
+        if [ "$$(sha256sum < $$root/$$file | cut -d' ' -f1)" = "$$sums" ]; then \
+            echo "PASS  $$file equals release 1.0"; continue; fi; \
+        modules=$$(sed -n 's/^ *module \+\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $$root/$$file); \
+        if [ -z "$$modules" ]; then echo "FAIL  $$file differs from release 1.0 and holds no module"; status=1; continue; fi; \
+        for module in $$modules; do \
+            if $(call RTL_RELEASE_PROOF,$$module,$$root,$$work/$$module) > $$work/$$module.log 2>&1; then \
+                echo "PASS  $$file: $$module proved equal to release 1.0 from reset"; \
+            else proof=$$?; cat $$work/$$module.log; \
+                echo "FAIL  $$file: $$module not proved equal to release 1.0 (exit $$proof)"; status=1; fi; \
+        done; \
+    done; \
+    \
+    control=$(RTL_RELEASE_CONTROL); \
+    if $(call RTL_RELEASE_PROOF,$$control,.,$$work/control_$$control) > $$work/control_$$control.log 2>&1; then \
+        echo "PASS  $$control, unchanged, proved equal to release 1.0 from reset"; \
+    else proof=$$?; cat $$work/control_$$control.log; \
+        echo "FAIL  $$control, unchanged, not proved equal to release 1.0 (exit $$proof)"; status=1; fi; \
+    exit $$status
+
+.PHONY: check-rtl-release check-rtl-release-fails
+check-rtl-release: $(RTL_RELEASE_INPUTS)
+	@$(call RTL_RELEASE_CHECK,.,$(RTL_RELEASE_BUILD))
+
+check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.patch
+	rm -rf $(NEEDLESS_HOLD) && mkdir -p $(NEEDLESS_HOLD)
+	cp -r rtl $(NEEDLESS_HOLD)/rtl
+	patch -s -p1 -d $(NEEDLESS_HOLD) < tests/cases/hold_without_need.patch
+	@($(call RTL_RELEASE_CHECK,$(NEEDLESS_HOLD),$(NEEDLESS_HOLD)/work)) > $(NEEDLESS_HOLD).out 2>&1; \
+	status=$$?; cat $(NEEDLESS_HOLD).out; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  rtl/hold_ctrl.sv: hold_ctrl not proved .*(exit 1)$$" $(NEEDLESS_HOLD).out \
+	    && grep -qE "Found difference for PO: hold_(lanes|chan|tone|io)" $(NEEDLESS_HOLD).out; then \
+	    echo "release proof fails on it, as it must"; \
+	else echo "release check ended with $$status, not with a difference on a hold"; false; fi
 
 # ----------------------------------------------------------------------------
 # Cycle timing rules of the testbench

@@ -74,7 +74,9 @@ LAYOUT_STAGES := \
     5_2_detail_route:detail_route:5_1_global_route \
     5_3_fill:fill:5_2_detail_route \
     5_4_eco:eco:5_3_fill \
-    6_final:final:5_4_eco
+    5_5_recover:recover:5_4_eco \
+    5_6_swap:swap:5_5_recover \
+    6_final:final:5_6_swap
 
 stage_name     = $(word 1,$(subst :, ,$(1)))
 stage_script   = $(word 2,$(subst :, ,$(1)))
@@ -98,7 +100,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 # The router gets 8 threads, every other stage THREADS; private keeps the
 # setting from the stages that these two depend on.
 ROUTE_THREADS ?= 8
-$(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_4_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_5_recover.odb: private THREADS = $(ROUTE_THREADS)
 
 .PHONY: floorplan place cts route final
 floorplan: $(FLOW_BUILD)/2_5_scan_swap.odb
@@ -114,7 +116,7 @@ final: $(FLOW_BUILD)/6_final.odb
 # KLayout merges the final DEF with the cells' layouts. The SRAMs have no
 # layout and stay empty cells.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-GDS_CELLS    := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_CELLS    := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(foreach master,256x256 2048x39 64x256,$(PLATFORM_DIR)/lef/fakeram7_$(master).lef)
@@ -177,11 +179,18 @@ check-floorplan-fails: $(FLOW_BUILD)/2_4_pdn.odb $(FLOW_BUILD)/3_3_place.odb
 	    > /dev/null; then echo "check_floorplan passed a turned macro"; false; \
 	    else grep "^FAIL" $(FLOW_BUILD)/check_rotated.log; echo "check_floorplan fails on it, as it must"; fi
 
-# And on a floorplan whose netlist holds more area than the frozen core was set for.
+# And on a floorplan whose netlist no longer fits the released core.
 	sed -f tests/cases/larger_macro.sed $(FLOW_BUILD)/2_4_pdn.def > $(FLOW_BUILD)/larger_macro.def
 	if ($(call CHECK_FLOORPLAN,floorplan,$(FLOW_BUILD)/larger_macro.def,$(FLOW_BUILD)/check_larger.log)) \
 	    > /dev/null; then echo "check_floorplan passed a netlist too large for the core"; false; \
 	    else grep "^FAIL  starting utilization" $(FLOW_BUILD)/check_larger.log; echo "check_floorplan fails on it, as it must"; fi
+
+# And on a die that is not the released one.
+	sed -f tests/cases/wider_die.sed $(FLOW_BUILD)/2_4_pdn.def > $(FLOW_BUILD)/wider_die.def
+	! cmp -s $(FLOW_BUILD)/2_4_pdn.def $(FLOW_BUILD)/wider_die.def
+	if ($(call CHECK_FLOORPLAN,floorplan,$(FLOW_BUILD)/wider_die.def,$(FLOW_BUILD)/check_wider.log)) \
+	    > /dev/null; then echo "check_floorplan passed a die other than the released one"; false; \
+	    else grep "^FAIL  die" $(FLOW_BUILD)/check_wider.log; echo "check_floorplan fails on it, as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Early sign-off and the CI flow

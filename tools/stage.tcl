@@ -22,6 +22,8 @@ set stage_checks {
     detail_route  {clocked timed power_grid placement routed route_violations antennas}
     fill          {clocked timed power_grid placement routed route_violations antennas}
     eco           {clocked timed power_grid placement routed route_violations antennas}
+    recover       {clocked timed power_grid placement routed route_violations antennas}
+    swap          {clocked timed power_grid placement routed route_violations antennas}
     final         {clocked timed power_grid placement routed route_violations antennas}
 }
 

@@ -95,3 +95,47 @@ check-models-fails: $(MODELS_BUILD)/flat_FF.tsv
 	python3 tests/cases/drop_timing_group.py $(HANDOFF_DIR)/$(TOP)_FF.lib $(DROPPED_ARC) m_eq_tready hold_rising
 	@$(call EXPECT_FAIL,$(call CHECK_MODEL,FF,$(DROPPED_ARC),$(MODELS_BUILD)/check_dropped_arc.log), \
 	    $(MODELS_BUILD)/check_dropped_arc.out,model read-back,^FAIL +m_eq_tready has no hold arc)
+
+# ----------------------------------------------------------------------------
+# Interface against release 1.0
+# ----------------------------------------------------------------------------
+
+# The chip places eight instances on the models of release 1.0, kept in
+# views/release_1.0/ and never rewritten. A new model may move from them by
+# VIEW_LIMIT ps at most, in the direction that hurts the chip. A clock's
+# minimum period and pulse width are held to its period instead.
+VIEWS_RELEASE := views/release_1.0
+VIEW_LIMIT    := 5
+
+# $(call COMPARE_VIEWS,CORNER,LIBERTY)
+COMPARE_VIEWS = python3 scripts/compare_views.py --corner $(1) --reference $(VIEWS_RELEASE)/$(TOP)_$(1).lib \
+    --model $(2) --limit $(VIEW_LIMIT) --period clk=943 --period pclk=8000
+
+.PHONY: check-views-release check-views-release-fails
+check-views-release: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    $(call COMPARE_VIEWS,$$corner,$(HANDOFF_DIR)/$(TOP)_$$corner.lib) || status=1; \
+	done; exit $$status
+
+# The bad copies start from the release models, not from the build, so each
+# differs from its reference by exactly its 6 ps shift.
+LATE_SETUP   := $(MODELS_BUILD)/late_setup_SS.lib
+LATE_CLOCK   := $(MODELS_BUILD)/late_clock_FF.lib
+EARLY_OUTPUT := $(MODELS_BUILD)/early_output_FF.lib
+LONG_PERIOD  := $(MODELS_BUILD)/long_period_SS.lib
+SHIFT_GROUP  := python3 tests/cases/shift_timing_group.py
+
+check-views-release-fails:
+	@mkdir -p $(MODELS_BUILD)
+	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_SS.lib $(LATE_SETUP) apb_psel setup_rising 6
+	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_FF.lib $(LATE_CLOCK) clk max_clock_tree_path 6
+	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_FF.lib $(EARLY_OUTPUT) m_eq_tvalid rising_edge -6
+	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_SS.lib $(LONG_PERIOD) clk minimum_period 100
+	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,SS,$(LATE_SETUP)), \
+	    $(MODELS_BUILD)/late_setup.out,release interface,^FAIL +SS apb_psel pclk setup_rising rise_constraint: worse by 6\.0 ps)
+	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,FF,$(LATE_CLOCK)), \
+	    $(MODELS_BUILD)/late_clock.out,release interface,^FAIL +FF clk - max_clock_tree_path cell_rise: worse by 6\.0 ps)
+	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,FF,$(EARLY_OUTPUT)), \
+	    $(MODELS_BUILD)/early_output.out,release interface,^FAIL +FF m_eq_tvalid clk rising_edge cell_fall: worse by 6\.0 ps)
+	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,SS,$(LONG_PERIOD)), \
+	    $(MODELS_BUILD)/long_period.out,release interface,^FAIL +SS clk clk minimum_period rise_constraint: 1017\.1 ps exceeds)
