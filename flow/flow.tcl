@@ -44,19 +44,26 @@ proc sram_view {master corner} {
     return $copy
 }
 
-# Liberty files of one corner, SS or FF.
-proc corner_liberty_files {corner} {
+# Liberty files of one corner, SS or FF. RVT cells other than the
+# constraints' port driver enter the layout at the threshold swap, after the
+# routed database of release 1.0, so the stages up to its ECO round read the
+# views that built that release and repeat its layout.
+proc corner_liberty_files {corner {with_rvt 1}} {
     set files {}
-    foreach vt {LVT SLVT RVT} {
-        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        # The kit's FF view of the simple RVT gates is of another release,
-        # whose arcs differ from the SS view's, so those gates are not used.
-        if {$vt ne "RVT"} {
-            lappend files $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-        }
-        lappend files $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+    foreach vt {LVT SLVT} {
+        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
                       $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
                       $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    lappend files $::lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    # The kit's FF view of the simple RVT gates is of another release, whose
+    # arcs differ from the SS view's, so those gates are not used.
+    if {$with_rvt} {
+        lappend files $::lib_dir/asap7sc7p5t_AO_RVT_${corner}_nldm_211120.lib.gz \
+                      $::lib_dir/asap7sc7p5t_OA_RVT_${corner}_nldm_211120.lib.gz \
+                      $::lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
     }
     foreach master $::macro_masters {
         lappend files [sram_view $master $corner]
@@ -64,7 +71,7 @@ proc corner_liberty_files {corner} {
     return $files
 }
 
-set liberty_files [corner_liberty_files SS]
+set liberty_files [corner_liberty_files SS 0]
 
 set constraints constraints/func.sdc
 
@@ -100,13 +107,13 @@ proc read_views {} {
 }
 
 # Both corners in one session, for the stages from the clock tree on.
-proc read_corner_views {} {
+proc read_corner_views {{with_rvt 1}} {
     define_corners SS FF
     foreach file $::lef_files {
         read_lef $file
     }
     foreach corner {SS FF} {
-        foreach file [corner_liberty_files $corner] {
+        foreach file [corner_liberty_files $corner $with_rvt] {
             read_liberty -corner $corner $file
         }
     }
@@ -126,10 +133,11 @@ proc set_parasitics {} {
 # Reads the views, at SS alone or at both corners, the named stage's
 # database and the mission constraints.
 proc load_stage {stage {corners SS}} {
+    set release_stages {3_3_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_fill}
     if {$corners eq "SS"} {
         read_views
     } else {
-        read_corner_views
+        read_corner_views [expr {$stage ni $release_stages}]
     }
     read_db $::build_dir/$stage.odb
     read_sdc $::constraints
