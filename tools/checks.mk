@@ -37,7 +37,7 @@ KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 $(CELL_MODELS): tools/checks.mk
 	@mkdir -p $(@D)
-	for vt in L SL; do \
+	for vt in L SL R; do \
 	    for file in $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v; do \
 	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file || exit 1; \
 	    done; \
