@@ -3,7 +3,8 @@ Giewont-CET Design Review
 ==============================
 
 The plan was reviewed twice by reviewers who had no part in it and were given
-only the requirements and the plan. They worked concrete cases through it and
+only the requirements and the plan, and the recovery plan of release 1.1
+once more (section 3). They worked concrete cases through it and
 reported faults with a failing case each. The plan was fixed as the tables
 below say, and the fixes are part of the Channel Tracker and Interface
 specifications.
@@ -14,10 +15,9 @@ specifications.
 The findings of the first review are listed in the following table, serious
 ones first. The last column names the testbench run (``+test=NAME``) or flow
 run that covers each case. Every named testbench run passed in the whole
-sign-off run P10 (commit 88a7bae), on the RTL and on the synthesized and
-routed netlists, and the flow figures named are those of run P10, whose
-layout is that of run P8 (commit eea2501) rebuilt unchanged. No row is
-open.
+sign-off run P13 (commit 7d60212), on the RTL and on the synthesized and
+routed netlists, and the flow figures named are those of run P13, the
+layout of release 1.1. No row is open.
 
 ====  ======================================================  ========  ===========================================================  ==============================================
 No.   Failing case                                            Severity  Fix                                                          Covered by
@@ -35,16 +35,16 @@ R6    Points owed at a reset misaligned later updates.        serious   ``s_reen
                                                                         to it; REENC_FRAME on a wrong TLAST.
 R7    Points below 1024-QAM do not lie on the 1024-QAM grid.  serious   Per-stream modulation, levels of that constellation, six-    ``workload`` (mixed modulations)
                                                                         entry normalisation table.
-R8    The register budget left out flop overhead and skew.    serious   Budget re-derived (725 ps); synthesis aims at 640 ps.        run P10 sign-off slack, +32.2 ps at SS
-R9    Rows in a macro channel with no M9 strap are cut off.   serious   An M9 VDD and VSS pair over every channel with rows.         floorplan check; run P10 drop 1.66% of 2%
+R8    The register budget left out flop overhead and skew.    serious   Budget re-derived (725 ps); synthesis aims at 640 ps.        run P13 sign-off slack, +33.3 ps at SS
+R9    Rows in a macro channel with no M9 strap are cut off.   serious   An M9 VDD and VSS pair over every channel with rows.         floorplan check; run P13 drop 1.66% of 2%
 R10   FFT and decoder tone orders differed.                   minor     One order, FFT bin order, on all three streams.              every run (the bench decoder uses bin order)
 R11   The pilot solve needs four quotients and started late.  minor     Four dividers in parallel, starting at the last pilot.       ``errors`` (pilot in bin 1023), ``pilots``
 R12   A registered tready is high in the first reset cycle.   minor     tready falls on the edge that samples ``rst_n`` low.         ``resets``
 R13   A hold from ``m_eq_tready`` alone froze updates.        minor     The equalizer hold comes from a beat not taken.              ``decoder`` (tready low while idle)
 R14   Zero pilot energy, zero grid energy and the missing     minor     Unity gain and PILOT_ZERO; entry 0 and GRID_ZERO; the        ``errors``
       previous grid had no defined result.                              preamble uses FF_INIT.
-R15   166.6 um is off the M4 track grid.                      minor     Macro origins snapped to the 0.048 um grid.                  floorplan check in CI; run P10 routing
-R16   The third tone buffer's pins faced a pinless side.      minor     A channel of at least 6 um before the first bank.            floorplan check; run P10 routing
+R15   166.6 um is off the M4 track grid.                      minor     Macro origins snapped to the 0.048 um grid.                  floorplan check in CI; run P13 routing
+R16   The third tone buffer's pins faced a pinless side.      minor     A channel of at least 6 um before the first bank.            floorplan check; run P13 routing
 ====  ======================================================  ========  ===========================================================  ==============================================
 
 2. Second review
@@ -69,3 +69,38 @@ S4    The hold lets the macro read the next address, so the   serious   The wrap
 S5    A write ended with pslverr after a one-cycle core       serious   The core serves no request while reset-seen is set, and     ``resets`` (phase sweep)
       reset can still land.                                             afterwards only after seeing the request low.
 ====  ======================================================  ========  ==========================================================  ==============================================
+
+3. Review of the recovery plan of release 1.1
+=============================================
+
+The plan for the power and area recovery of release 1.1 was reviewed by one
+reviewer who had no part in it, given the requirements and the released
+project. The five faults found are listed in the following table. The plan
+was fixed as the fourth column says, and the last column names the check or
+run that covers each. The figures are those of run P13 (commit 7d60212).
+
+====  ======================================================  ===========================================================  ==============================================
+No.   Failing case                                            Fix                                                          Covered by
+====  ======================================================  ===========================================================  ==============================================
+P1    The floorplan check held starting utilization within    The released outline stays. The check holds die and core     floorplan check and its failing cases (a
+      one point of 53%, so removing inverters would fail      to the released figures, reports the current starting        netlist above 54%, a wider die), in CI
+      CI on the first gain.                                   utilization, and fails only above 54%.
+P2    The chip balances its clock to the insertion of the     clk and pclk insertion within 5 ps of release 1.0, and no    ``make check-views-release`` in run P13 (worst
+      block's timing models, so a reworked tree could fail    port arc more than 5 ps worse, compared port by port.        change +3.0 ps, insertion 0.1 ps) and its
+      hold in all eight instances.                                                                                         four failing cases
+P3    Hold repair stopped at 5 ps, so the released +8.4 ps    Hold repaired to 10 ps, with the added buffers counted in    run P13 sign-off hold at FF, +10.3 ps; 2,651
+      at FF was luck.                                         every power figure.                                          hold buffers added (runs/p12_recovery_steps.rst)
+P4    New enables in the RTL touch the hold and enable logic  Each changed module proved equal to release 1.0 at its       ``make check-rtl-release`` and its failing
+      that the bench checks least, and the equivalence job    ports from reset; a change that cannot be proved is not      case; no RTL module changed in release 1.1
+      proves the netlist against the new RTL only.            made.
+P5    Gains judged at placement leave out the tree, 41% of    Steps judged after the tree with the workload's activity;    runs/p12_recovery_steps.rst (every step on the
+      the standard-cell power, while counting new gates.      the threshold swap on the routed layout with sign-off's      routed layout with sign-off's power check)
+                                                              power check.
+====  ======================================================  ===========================================================  ==============================================
+
+Two fixes were carried out differently from the plan. The hold margin was
+raised in a new recovery round on the routed database of release 1.0, not at
+the tree repair, because any change at the tree builds a new layout whose
+port arcs moved by up to 115 ps (run P12, section 1). And the round leaves
+the port paths untouched, since a hold buffer on an input path lengthens
+its setup arc: the hold margin there stays that of release 1.0.

@@ -15,28 +15,39 @@ Power is measured by the sign-off power check on the routed layout at the
 typical corner, mode func, with the activity of the bench's workload run
 (``+test=workload``, 43.3 us at 1.06 GHz and 125 MHz). The activity comes from
 a simulation without cell delays, so glitch power is left out. The split is
-listed in the following table, from run P8 (commit eea2501).
+listed in the following table for release 1.1, from run P13 (commit
+7d60212), beside release 1.0, from run P8 (commit eea2501). The standard
+cells are split by ``scripts/power_breakdown.py`` from sign-off's
+per-instance table (the run record "P11: Standard-cell power of run P8 by
+part").
 
-==========================================  ==========  ====================================
-Part                                        Power (mW)  Source
-==========================================  ==========  ====================================
-Clock tree (buffers, clock gates, wires)    9.70        sign-off power, clock group
-Registers                                   7.68        sign-off power, sequential group
-Logic                                       6.24        sign-off power, combinational group
-SRAMs, Liberty views                        24.02       per-instance power, 3.0 mW each
-SRAMs, specification's estimates            23.50       4 x 4.0 + 3 x 2.0 + 1.5 mW
-Total at sign-off                           71.15       sign-off power
-Leakage, included above                     1.18        1.03 of it in the SRAMs' views
-==========================================  ==========  ====================================
+==========================================  ==========  ==========  ====================================
+Part                                        P8 (mW)     P13 (mW)    Source
+==========================================  ==========  ==========  ====================================
+Clock tree (buffers, clock gates, wires)    9.70        7.50        sign-off power, per instance
+Registers                                   7.68        7.49        sign-off power, per instance
+Logic, hold buffers included                6.24        6.20        sign-off power, per instance
+SRAMs, Liberty views                        24.02       24.02       per-instance power, 3.0 mW each
+SRAMs, specification's estimates            23.50       23.50       4 x 4.0 + 3 x 2.0 + 1.5 mW
+Total at sign-off                           71.15       68.71       sign-off power
+Leakage, included above                     1.18        1.12        1.03 of it in the SRAMs' views
+==========================================  ==========  ==========  ====================================
 
 Sign-off adds the estimates to whatever the SRAMs' Liberty views state. The
 views of these generated memories give a fixed 2.86 mW of internal power for
 each instance, whatever its access rate, so the sum counts the memories
 twice in part. With the SRAMs at the specification's estimates alone, the
-workload power is 71.15 - 24.02 = 47.13 mW, of which 23.50 mW are the SRAMs
-and 23.63 mW the standard cells. Both figures rest on the typical-only SRAM
-views and are estimates. The drop analysis below uses the sign-off figure,
-which is the larger.
+workload power of release 1.1 is 68.71 - 24.02 = 44.69 mW, of which 23.50 mW
+are the SRAMs and 21.19 mW the standard cells (23.63 mW in release 1.0).
+Both figures rest on the typical-only SRAM views and are estimates. The drop
+analysis below uses the sign-off figure, which is the larger.
+
+Release 1.1 took the power out of the clock tree on the routed layout of
+release 1.0 (the run record "P12: Recovery steps"). The buffers behind the
+clock gates went from 4.92 to 2.92 mW, and the threshold swap took the
+registers from 7.68 to 7.49 mW and most of the leakage. The standard cells'
+leakage at SS, 100 C, where the product's leakage budget is set, fell from
+1.076 to 0.642 mW (``flow/final.tcl``, run P13).
 
 2. Bump array
 =============
@@ -92,7 +103,7 @@ connected.
 4. Result on the placed layout
 ==============================
 
-The script was run on the placed layouts of runs P5 and P8 (``3_3_place.def``), with a
+The script was run on the placed layouts of runs P5, P8 and P13 (``3_3_place.def``), with a
 die of 311.0 x 196.0 um. Its result is listed in the following table.
 
 ======  ====  ===========  ===========================

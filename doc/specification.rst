@@ -453,9 +453,13 @@ A = 8,290 um2 and a core of 306.7 x 191.7 um. The long edge is south.
 The outline was frozen with the RTL at that figure. The floorplan sets a core
 of 306.72 x 191.70 um inside a margin of 2.16 um, which is a whole number of
 rows, sites and M4 tracks, so the die is 311.04 x 196.02 um (60,970 um2). A
-later netlist keeps the die, the macros and every pin. The floorplan prints
-its starting utilization, and the floorplan check holds it within one point
-of 53%.
+later netlist keeps the die, the macros and every pin, because the chip
+places the block by its released outline. The floorplan check holds the die
+and the core to these figures, reports the starting utilization of the
+current netlist in them, and fails only a netlist that no longer fits, above
+54%. The starting utilization was 52.9% at the freeze and release 1.0, and
+is 52.9% in release 1.1, whose recovery changed the layout after routing and
+not the netlist of synthesis.
 
 8.2 Macros
 ----------

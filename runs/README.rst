@@ -21,6 +21,9 @@ P7     aa68c60     GDS           53,787          +48.7     0         +6.2     0 
 P8     eea2501     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p8_review_fixes.rst
 P9     bd16354     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p9_release.rst
 P10    88a7bae     GDS           53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p10_test_strength.rst
+P11    e19db46     power (P8)    53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p11_power_breakdown.rst
+P12    e19db46     GDS, tries    53,227          n/r       0         n/r      0         0      n/r             n/r     p12_recovery_steps.rst
+P13    7d60212     GDS           53,227          +33.3     0         +10.3    0         0      10,182          56.5%   p13_release_1_1.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -30,4 +33,7 @@ The worst endpoints of the layouts of runs P7 and P8, by class, and their
 clock insertion by stage are recorded in p7_timing_paths.rst and
 p8_timing_paths.rst (``make timing-record``, part of ``make signoff`` from
 run P8 on). Run P10 rebuilt the layout of run P8 unchanged, and its timing
-record equals p8_timing_paths.rst.
+record equals p8_timing_paths.rst. Runs P11 and P12 chose the recovery of
+release 1.1: P11 split the power of run P8's layout, and P12 built a layout
+for each step, with the flow's slack figures and sign-off's power; its record
+lists them. Run P13 signed off the recovered layout of release 1.1.

@@ -13,20 +13,21 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 
 The picture is made by `make picture` from the final DEF (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: signed off (run P10, commit 88a7bae).** A whole sign-off run from
-a clean clone of commit 88a7bae ended in SIGNOFF PASS: 29 checks passed, both
-modes at every corner, and five had nothing to judge (no frozen design, no
-antenna rules in the kit, one level, no planted faults, and the figures'
-record, which that run wrote). Its layout is that of run P8 (commit eea2501),
-rebuilt unchanged; since then only the testbench, the Interface
-Specification and the own checks changed (runs/p10_test_strength.rst). The
-own checks, the read-back of the timing models and the timing record passed
-after it. The block is flat and has one
-level, so that run's timing is also its flat timing. Timing, power and drop
-that touch the SRAMs rest on their typical-only views and the
-specification's power estimates, so they are estimates. signoff/pending is
-empty. The release and its sign-off run are named under "Release" below;
-what is known to be weak is listed at the end.
+**Status: release 1.1 signed off (run P13, commit 7d60212).** Release 1.1
+lowers the standard-cell power and leakage of release 1.0 in the released
+outline, without changing the block's function, ports or interface timing.
+`make signoff RECORD=1` on commit 7d60212 ended in SIGNOFF PASS: 29
+checks passed, both modes at every corner, and the rest had nothing to judge
+(no frozen design, no antenna rules in the kit, one level, no planted faults,
+and the figures' record, which that run wrote). The own checks, the
+read-back of the timing models, their comparison with release 1.0, the
+proof of the RTL against release 1.0 and the timing record passed after it
+(runs/p13_release_1_1.rst). The block is flat and has one level, so that
+run's timing is also its flat timing. Timing, power and drop that touch the
+SRAMs rest on their typical-only views and the specification's power
+estimates, so they are estimates. signoff/pending is empty. The releases and
+their sign-off runs are named under "Release" below; what is known to be
+weak is listed at the end.
 
 ## RTL freeze
 
@@ -35,50 +36,90 @@ the outline with it. One RTL change followed, in commit f317e6f, with the
 review of run P7 as its reason: in-range writes of the pass sequencer's gain
 table, and the two ECC register behaviours of the Interface Specification,
 section 4.2. The outline is set in the floorplan at the freeze figures and is
-a goal of the locked limits. The size before and after that change is listed
-in the following table.
+a goal of the locked limits. Release 1.1 changed no RTL and no netlist of
+synthesis, only the layout after routing. The size at the freeze, after that
+change and in release 1.1 is listed in the following table.
 
-| Figure | Freeze (run P7) | Now (run P8) |
-|---|---|---|
-| `LANES` | 2 | 2 |
-| Cells at synthesis | 53,787 (11,431 registers) | 53,227 (11,426 registers) |
-| Placed cells, taps and fill excluded | 64,486 | 63,461 |
-| Standard-cell area, final | 10,338 um2 | 10,182 um2 (macros 22,889 um2) |
-| Die / core | 311.04 x 196.02 um / 306.72 x 191.70 um | same, set in the floorplan |
-| Utilization | 53.0% at the floorplan, 56.8% final | 52.9% at the floorplan, 56.5% final |
+| Figure | Freeze (run P7) | Release 1.0 (run P8) | Release 1.1 (run P13) |
+|---|---|---|---|
+| `LANES` | 2 | 2 | 2 |
+| Cells at synthesis | 53,787 (11,431 registers) | 53,227 (11,426 registers) | 53,227 (11,426 registers) |
+| Final cells, taps and fill excluded | 64,486 | 63,461 | 66,112 (8,431 hold buffers) |
+| Standard-cell area, final | 10,338 um2 | 10,182 um2 (macros 22,889 um2) | 10,182 um2 |
+| Die / core | 311.04 x 196.02 um / 306.72 x 191.70 um | same, set in the floorplan | same |
+| Utilization | 53.0% at the floorplan, 56.8% final | 52.9% at the floorplan, 56.5% final | same |
 
 ## Targets and measured results
 
 The targets of the statement of work are listed against the measured
 figures. "Bench" figures come from the testbench runs that sign-off makes;
 P-runs are recorded in runs/. Unless a row says otherwise, the figure comes
-from run P10 (commit 88a7bae), whose figures equal those of run P8 (commit
-eea2501) but for the mutants and the fourth decimal of the power.
+from run P13 (commit 7d60212), the sign-off of release 1.1.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 30 ps, 5% OCV | setup slack +32.2 ps | sign-off slack | met |
-| Hold at SS and FF | uncertainty 8 ps | hold slack +8.4 ps (FF), +21.5 ps (SS) | sign-off slack | met |
-| Modes | func and scan shift at 200 MHz | both timed at SS, TT and FF; shift setup +800 ps | sign-off slack | met |
-| Clock skew and insertion | 40 ps; port registers within 5% of the period | skew 23.7 ps, port registers 7.6 ps from the mean, insertion 299 ps (SS) | sign-off clocks | met |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 30 ps, 5% OCV | setup slack +33.3 ps | sign-off slack | met |
+| Hold at SS and FF | uncertainty 8 ps | hold slack +10.3 ps (FF), +28.1 ps (SS) | sign-off slack | met |
+| Modes | func and scan shift at 200 MHz | both timed at SS, TT and FF; shift setup +782 ps | sign-off slack | met |
+| Clock skew and insertion | 40 ps; port registers within 5% of the period | skew 23.7 ps, port registers 6.3 ps from the mean, insertion 298 ps (SS) | sign-off clocks | met |
 | Throughput | output pass at most 2,068 cycles at four lanes | 4,095 cycles at two lanes, 2,047.5 at four | bench workload | met |
 | Turnaround | at most 34 cycles | 12 (standard pilots), 29 (pilot in bin 1023) | bench workload, errors | met |
 | Stall run | at most 50,000 cycles, bit-identical | 48,122 and 48,563 cycles, bit-identical | bench stalls | met |
-| Size | about 52,000 cells, `LANES` 2 to 4 | 53,227 cells at synthesis, `LANES` = 2 | sign-off size | met |
+| Size | about 52,000 cells, `LANES` 2 to 4 | 53,227 cells at synthesis, `LANES` = 2 (68,622 at `LANES` = 4, run P12) | sign-off size | met |
 | Outline | 1.6:1, 53% starting utilization | die 311.04 x 196.02 um (60,970 um2), 52.9% at the floorplan, 56.5% final | sign-off goals, floorplan check | met |
 | Pins | streams south in the neighbours' order, APB north, clocks, reset and scan west | as required | floorplan check in CI | met |
 | Layers | signals M1 to M7, power M8 and M9 | as required, no router violation | sign-off routing | met |
 | DRC | no class of error beyond a stock block's | 0 judged markers (deck on 128 of 640 windows) | sign-off drc | met |
 | LVS | clean | clean (metal and vias traced to the cells' pins; SRAMs as LEF black boxes) | sign-off lvs | met |
 | Static IR drop | within 2% per rail | 1.66% VDD, 1.06% VSS at the bump feed points | sign-off ir | met |
-| SLVT share | at most 28% of cells | 7.7% | `make check-slvt` | met |
+| SLVT share | at most 28% of cells | 7.7% placed (`make check-slvt`), 4.9% final, where 29,369 cells are RVT | `make check-slvt` | met |
 | Scan | 16 chains, full scan | 16 chains (15 of 756 or 757 flops on `clk`, 80 on `pclk`); shift and capture simulations pass on the routed netlist | `make checks-final` | met |
 | Equivalence | netlist equal to the RTL | placed netlist proved equal to the RTL with unknowns free; routed netlist proved equal to the synthesized one; 1,119 of 35,960 points of the direct comparison rest on 20,000 random cycles | `make equiv`, sign-off equiv and rtl | met |
 | Gate-level simulation | every run on the synthesized and final netlists | 20 of 20 | sign-off gatesim | met |
 | Coverage | 90% of lines and branches | 98.7% lines, 98.0% branches | sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%); survivors 97 and 98, see Known weaknesses | sign-off mutants | met |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | LEF and Liberty committed and equal to each build; models within 8 ps (optimistic) and 30 ps (pessimistic) of the routed block at 342 ports | sign-off rebuilt, `make check-models` | met |
-| Power at the workload | (reported) | 71.1 mW, 47.5 mW of it in the SRAMs (Liberty plus the specification's estimates) | sign-off power | estimate |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | LEF and Liberty committed and equal to each build; models within 8 ps (optimistic) and 30 ps (pessimistic) of the routed block at 342 ports; port arcs within 3.0 ps of release 1.0 | sign-off rebuilt, `make check-models`, `make check-views-release` | met |
+| Power at the workload | (reported) | 68.7 mW, 47.5 mW of it in the SRAMs (Liberty plus the specification's estimates) | sign-off power | estimate |
+
+## Release 1.1: power and area recovery
+
+The block is placed eight times in the chip, so release 1.1 keeps the
+outline, pins, abstract and interface timing of release 1.0 and changes the
+layout only after routing. The power of run P8 was split by unit and clock
+gate (run P11, runs/p11_power_breakdown.rst): 9.70 of the 23.63 mW in the
+standard cells went into the clock tree, 4.92 mW of it into the buffers that
+the tree builder put behind the clock gates, one BUFx12 for each group of
+six or seven registers. Every recovery step was tried on a layout of its own
+and judged with sign-off's power check on the routed layout
+(runs/p12_recovery_steps.rst). A new tree, or any change at the tree repair,
+lays the block out again and moves the port arcs of the timing models by up
+to 115 ps, so the kept steps work on the routed database of release 1.0:
+
+- a recovery round (stage 5_5) sizes each lone buffer behind a gate, and
+  each leaf of the shared tree that drives gates alone, to the smallest
+  size that keeps its registers' clock arrival at SS and FF (within 3 ps
+  and 2 ps); groups with a register on a port path keep their buffer;
+- the same round repairs hold to 10 ps and setup back to the released worst
+  slack, with the cells and nets of the port paths left untouched;
+- a threshold swap (stage 5_6) moves cells and registers one threshold up,
+  SLVT to LVT and LVT to RVT, where their paths and their drivers' keep
+  40 ps and 100 ps of setup slack, off the clock tree and the port paths.
+
+Register polarity and finer clock enables in the RTL were not changed, and
+no RTL module differs from release 1.0 (Known weaknesses). The targets of
+the recovery are listed against run P13 in the following table. Power is
+sign-off's figure at the workload, less the SRAMs' Liberty power and the
+specification's SRAM estimates, as in run P8.
+
+| Target | Release 1.0 (run P8) | Required | Release 1.1 (run P13) | State |
+|---|---|---|---|---|
+| Standard-cell workload power | 23.63 mW | at most 21.3 mW, hold buffers included | 21.19 mW (68.71 mW in all) | met |
+| Standard-cell leakage at SS, 100 C | 1.076 mW | lower than release 1.0 | 0.642 mW (0.09 mW at TT, against 0.15) | met |
+| Setup at SS / hold at FF | +32.2 / +8.4 ps | no thinner; hold repaired to 10 ps | +33.3 / +10.3 ps | met |
+| clk and pclk insertion in the SS and FF models | release 1.0 views | within 5 ps | within 0.1 ps at both corners | met |
+| Port setup and hold arcs, SS and FF models | release 1.0 views | none more than 5 ps worse | worst +3.0 ps (an equalizer output's delay at SS) | met |
+| Outline, pin positions, LEF footprint | release 1.0 | unchanged, views rebuilt and committed | unchanged; the abstract adds the RVT implant layers to its obstructions | met |
+| Every other sign-off target | met | met | met (table above) | met |
 
 ## Hand-off views
 
@@ -90,23 +131,28 @@ views-commit` copies; sign-off's `rebuilt` check holds them equal to the
 views of its own build, and `make check-models` times each model in a top
 against the routed block. The chip is timed on the models of release 1.0,
 kept unchanged in views/release_1.0/. `make check-views-release` fails if a
-new model's ports or arcs differ from theirs, or if a setup or hold time
-grows, a clock insertion moves, an SS output delay grows or an FF output
-delay shrinks by more than 5 ps. doc/integration.rst describes the block for
-chip integration.
+new model's ports or arcs differ from theirs, if a setup or hold time grows,
+a clock insertion moves, an SS output delay grows or an FF output delay
+shrinks by more than 5 ps, or if a clock's minimum period exceeds its
+period. doc/integration.rst describes the block for chip integration.
 
 ## Release
+
+Release 1.1 is the commit whose message declares it, the first after run
+P13's record. It carries the recovered layout of run P13, its views and its
+figures in runs/signoff.csv, and changes no RTL. Its release run, `make
+signoff RELEASE=1` from a clean clone of that commit with an empty HOME, is
+run P14, recorded in runs/p14_release_1_1.rst once it has run.
 
 Release 1.0 is commit bd16354 (tag `v1.0`), whose message declares it. Its
 sign-off run is run P9: `make signoff RELEASE=1` from a clean clone of that
 commit with an empty HOME ended in SIGNOFF PASS with the release bars (30
 checks passed, four had nothing to judge), and its `record` check found
 every figure equal to those of run P8 in runs/signoff.csv
-(runs/p9_release.rst). The own checks, the model read-back and the timing
-record passed after it. Run P10, on commit 88a7bae after the release, adds
-stronger tests on the same layout; the figures in this README are those of
-runs P8, P9 and P10, which agree but for the mutants (96.7% in runs P8 and
-P9, 100% in run P10) and the power's fourth decimal.
+(runs/p9_release.rst). Run P10, on commit 88a7bae after that release, added
+stronger tests on the same layout. Its timing models and RTL stay in
+views/release_1.0/ as the reference of release 1.1's interface and RTL
+checks.
 
 ## Known weaknesses
 
@@ -127,8 +173,31 @@ P9, 100% in run P10) and the power's fourth decimal.
   only, the update timing only where the points wait at the input (decoder
   and holds runs), and the release of the decoder hold is stated from the
   RTL and not checked to the edge.
-- About 12,600 inverters stand behind the QN-only flops, because registers
-  keep their polarity for the equivalence proofs.
+- Register polarity is kept: 6,372 of the 10,957 inverters of the
+  synthesized netlist stand directly behind the QN-only flops, because the
+  register policy that pairs registers with the RTL for the equivalence
+  checks keeps each register's polarity. The free policy moved 133 of them
+  and grew the netlist by 115 cells, and any new netlist would lay the block
+  out anew (runs/p12_recovery_steps.rst, section 4).
+- Finer clock enables were not made: 92 clock gates pass more than half the
+  workload's cycles while their registers change in under a tenth, and with
+  their 635 registers draw 1.99 mW (run P11). An RTL change means a new
+  layout, whose port arcs no longer match release 1.0.
+- The recovery round leaves the port paths as release 1.0 had them, so their
+  hold margin is release 1.0's; the 10 ps margin holds for every other
+  path. Groups with a register on a port path keep their BUFx12 (65 of
+  1,330), and the shared tree's branches keep their size, because sizing
+  them moved the SRAMs' clocks and the models' insertion by 5 ps.
+- The kit's FF view of its simple RVT gates is of a later release whose arcs
+  differ from its SS view, so those gates stay LVT in the threshold swap.
+- The recovery steps were judged on the routed layout with sign-off's power
+  check rather than at global route, since the routed layout took five
+  minutes; the figures include the tree, the hold buffers and the final
+  wires.
+- `make check-rtl-release` proves a changed module from reset only for the
+  modules with a clock and a reset input; a change to one of the ten others
+  (RAM wrappers, clock gate, SECDED coders, despreader, stream lane, lane
+  sum, tone corrector) fails the check. No module changed in release 1.1.
 - DRC runs on 128 of the die's 640 windows a draw; the draws of runs P7 and
   P8 and three more on run P7 (seeds 2 to 4) found no judged marker, but the
   draws may overlap and none covers every window.
@@ -140,10 +209,13 @@ P9, 100% in run P10) and the power's fourth decimal.
   outputs and crossings are not checked by it, and capture timing has no
   constraints of its own. Counter wrap is checked on the register block
   alone, because 2^32 events do not fit the top-level bench.
-- The hold margin at FF is thin: +8.4 ps on scan links, where a flop's QN
-  drives the next flop's SI directly, and +11.1 ps at an SRAM input; the
-  SRAMs' views are typical-only and ask for a flat 50 ps hold
-  (runs/p8_timing_paths.rst).
+- Sign-off gives +10.3 ps of hold at FF, but the timing record of run P13,
+  which times the same layout and parasitics in its own session, gives 9.3
+  and 9.6 ps at two scan links (a flop's QN driving the next flop's SI) and
+  31.7 ps of setup at SS against sign-off's 33.3 ps. In run P8 the two agreed.
+  The record reads the RVT views after the LVT and SLVT ones and sign-off
+  before them; the cause of the 1 to 1.6 ps was not traced further. The
+  SRAMs' views are typical-only and ask for a flat 50 ps hold.
 
 ## Layout of the repository
 
@@ -155,7 +227,7 @@ P9, 100% in run P10) and the power's fourth decimal.
 | constraints/ | one SDC per mode (`func`, `shift`) |
 | flow/ | layout stages from floorplan to final files, GDS merge, hand-off views and picture (OpenROAD commands) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
-| scripts/ | the project's own checks: floorplan and scan targets, scan shift, scan capture, reset and counter wrap benches, SLVT share, bump model, model read-back, timing record, pin tables |
+| scripts/ | the project's own checks: floorplan and scan targets, scan shift, scan capture, reset and counter wrap benches, SLVT share, bump model, model read-back, comparison of the models with release 1.0, timing record, power breakdown, pin tables |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface specification, design review, integration notes, power |
 | views/ | committed LEF abstract and SS and FF timing models (generated); release_1.0/ keeps the models of release 1.0 |
@@ -168,8 +240,10 @@ tools/README.rst lists, and Verilator. `make ci` is the test command: it runs
 the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, then
 the flow through placement with equivalence, the early sign-off on the placed
 DEF, the floorplan check, and the design's own checks with their failing
-cases. `make signoff` builds the level from a clean checkout to GDS, ECO
-round included, and the hand-off views, runs the whole sign-off (`RECORD=1`
+cases, among them the proof of the RTL against release 1.0. `make signoff`
+builds the level from a clean checkout to GDS, the ECO, recovery and
+threshold swap rounds included, and the hand-off views, runs the whole
+sign-off (`RECORD=1`
 records its figures in runs/signoff.csv, `RELEASE=1` adds the release
 bars), then the own checks on the routed netlist, the read-back of the
 timing models, their comparison with those of release 1.0 and the timing
