@@ -24,6 +24,7 @@ P10    88a7bae     GDS           53,227          +32.2     0         +8.4     0 
 P11    e19db46     power (P8)    53,227          +32.2     0         +8.4     0         0      10,182          56.5%   p11_power_breakdown.rst
 P12    e19db46     GDS, tries    53,227          n/r       0         n/r      0         0      n/r             n/r     p12_recovery_steps.rst
 P13    7d60212     GDS           53,227          +33.3     0         +10.3    0         0      10,182          56.5%   p13_release_1_1.rst
+P14    1370015     GDS           53,227          +33.3     0         +10.3    0         0      10,182          56.5%   p14_release_1_1.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -36,4 +37,5 @@ run P8 on). Run P10 rebuilt the layout of run P8 unchanged, and its timing
 record equals p8_timing_paths.rst. Runs P11 and P12 chose the recovery of
 release 1.1: P11 split the power of run P8's layout, and P12 built a layout
 for each step, with the flow's slack figures and sign-off's power; its record
-lists them. Run P13 signed off the recovered layout of release 1.1.
+lists them. Run P13 signed off the recovered layout of release 1.1, and
+run P14, the release run from a clean clone, rebuilt it unchanged.

@@ -13,10 +13,15 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 
 The picture is made by `make picture` from the final DEF (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: release 1.1 signed off (run P13, commit 7d60212).** Release 1.1
-lowers the standard-cell power and leakage of release 1.0 in the released
-outline, without changing the block's function, ports or interface timing.
-`make signoff RECORD=1` on commit 7d60212 ended in SIGNOFF PASS: 29
+**Status: release 1.1 signed off (run P13, commit 7d60212; release run
+P14, commit 1370015).** Release 1.1 lowers the standard-cell power and
+leakage of release 1.0 in the released outline, without changing the
+block's function, ports or interface timing. Its release run, `make signoff
+RELEASE=1` from a clean clone of commit 1370015 with an empty HOME, rebuilt
+the same layout and ended in SIGNOFF PASS with the release bars, its
+`record` check finding every figure equal to run P13's
+(runs/p14_release_1_1.rst). `make signoff RECORD=1` on commit 7d60212 ended
+in SIGNOFF PASS: 29
 checks passed, both modes at every corner, and the rest had nothing to judge
 (no frozen design, no antenna rules in the kit, one level, no planted faults,
 and the figures' record, which that run wrote). The own checks, the
@@ -138,11 +143,14 @@ period. doc/integration.rst describes the block for chip integration.
 
 ## Release
 
-Release 1.1 is the commit whose message declares it, the first after run
-P13's record. It carries the recovered layout of run P13, its views and its
-figures in runs/signoff.csv, and changes no RTL. Its release run, `make
-signoff RELEASE=1` from a clean clone of that commit with an empty HOME, is
-run P14, recorded in runs/p14_release_1_1.rst once it has run.
+Release 1.1 is commit 1370015 (tag `v1.1`), whose message declares it. It
+carries the recovered layout of run P13, its views and its figures in
+runs/signoff.csv, and changes no RTL. Its release run is run P14: `make
+signoff RELEASE=1` from a clean clone of that commit with an empty HOME
+ended in SIGNOFF PASS with the release bars, and its `record` check found
+every figure equal to those of run P13 (runs/p14_release_1_1.rst). The own
+checks, the model read-back, the comparison with release 1.0 and the timing
+record passed after it. CI passed on the same commit.
 
 Release 1.0 is commit bd16354 (tag `v1.0`), whose message declares it. Its
 sign-off run is run P9: `make signoff RELEASE=1` from a clean clone of that
