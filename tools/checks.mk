@@ -4,14 +4,14 @@
 
 FLOW_BUILD   ?= $(BUILD)/flow
 FLOW_HOME    ?= /opt/orfs/flow
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 CHECKS_ENV    = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
 PLACED_NETLIST := $(FLOW_BUILD)/3_3_place.v
 SCAN_STAGE     ?= 3_3_place
 SCAN_NETLIST   := $(FLOW_BUILD)/$(SCAN_STAGE).v
 PLACED_DEF     := $(FLOW_BUILD)/3_3_place.def
-CHAIN_REPORT   := $(FLOW_BUILD)/scan_chains.rpt
+CHAIN_REPORT   ?= $(FLOW_BUILD)/scan_chains.rpt
 POWER_SOURCES  := signoff/power_sources.toml
 
 # Each check passes alone; its -fails twin runs it on a broken input from
@@ -68,7 +68,7 @@ check-scan-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(CELL_MODELS)
 # The expected captures are traced on the placed netlist, which the
 # equivalence check proves against the RTL, so a later change to the logic
 # of a traced register shows as a mismatch on the routed one.
-CAPTURE_TRACED  := $(PLACED_NETLIST)
+CAPTURE_TRACED  ?= $(PLACED_NETLIST)
 LIBERTY_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CAPTURE_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_, \
     INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -78,10 +78,10 @@ SCAN_CAPTURE = THREADS=$(THREADS) tools/scan_capture.sh $(1) $(CAPTURE_TRACED) $
     $(CAPTURE_LIBERTY)
 
 .PHONY: check-capture check-capture-fails
-check-capture: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
+check-capture: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(CAPTURE_TRACED:.v=.odb) $(CELL_MODELS)
 	$(call SCAN_CAPTURE,$(SCAN_NETLIST),$(CHECKS_BUILD)/capture)
 
-check-capture-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(FLOW_BUILD)/3_3_place.odb $(CELL_MODELS)
+check-capture-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(CAPTURE_TRACED:.v=.odb) $(CELL_MODELS)
 	python3 tests/cases/capture_inverted_d.py $(SCAN_NETLIST) $(CHECKS_BUILD)/inverted_d.v
 	@$(call EXPECT_FAIL,$(call SCAN_CAPTURE,$(CHECKS_BUILD)/inverted_d.v,$(CHECKS_BUILD)/capture_inverted), \
 	    $(CHECKS_BUILD)/capture_inverted.log,scan capture,^MISMATCH .*u_apb_regs\.track\[3\])
@@ -91,16 +91,17 @@ check-capture-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(FLOW_BUILD)/3_3_place.odb
 # ----------------------------------------------------------------------------
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_ROOT   ?= .
 RESET_X    = THREADS=$(THREADS) tools/reset_xcheck.sh $(1) $(CELL_MODELS) $(2)
 UNRESET    := $(CHECKS_BUILD)/unreset_eq_valid
 
 .PHONY: check-reset check-reset-fails
 check-reset: $(RTL_FILES) $(CELL_MODELS)
-	$(call RESET_X,.,$(CHECKS_BUILD)/reset)
+	$(call RESET_X,$(RTL_ROOT),$(CHECKS_BUILD)/reset)
 
 check-reset-fails: $(RTL_FILES) $(CELL_MODELS)
 	rm -rf $(UNRESET) && mkdir -p $(UNRESET)
-	cp -r rtl $(UNRESET)/rtl
+	cp -r $(RTL_ROOT)/rtl $(UNRESET)/rtl
 	patch -s -p1 -d $(UNRESET) < tests/cases/unreset_eq_valid.patch
 	@$(call EXPECT_FAIL,$(call RESET_X,$(UNRESET),$(UNRESET)/work), \
 	    $(UNRESET).log,reset X check,m_eq_tvalid +[1-9])
@@ -114,11 +115,11 @@ SATURATING   := $(CHECKS_BUILD)/saturating_counter
 
 .PHONY: check-counters check-counters-fails
 check-counters: $(RTL_FILES)
-	$(COUNTER_WRAP) . $(CHECKS_BUILD)/counters
+	$(COUNTER_WRAP) $(RTL_ROOT) $(CHECKS_BUILD)/counters
 
 check-counters-fails: $(RTL_FILES)
 	rm -rf $(SATURATING) && mkdir -p $(SATURATING)
-	cp -r rtl $(SATURATING)/rtl
+	cp -r $(RTL_ROOT)/rtl $(SATURATING)/rtl
 	patch -s -p1 -d $(SATURATING) < tests/cases/saturating_counter.patch
 	@$(call EXPECT_FAIL,$(COUNTER_WRAP) $(SATURATING) $(SATURATING)/work, \
 	    $(SATURATING).log,counter wrap,UPDATES read ffffffff .*after 2 events)

@@ -2,11 +2,12 @@
 # flow.mk  Synthesis, layout, equivalence and early sign-off recipes
 # ============================================================================
 
-FLOW_BUILD ?= $(BUILD)/flow
-RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_BUILD  ?= $(BUILD)/flow
+DESIGN_FILE ?= design.json
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 FLOW_HOME  ?= /opt/orfs/flow
 LAYPNR     := laypnr --no-guess
-LAYOUT_ENV  = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+LAYOUT_ENV  = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(ECO_ENV)
 
 export FLOW_HOME
 
@@ -44,7 +45,7 @@ synth: $(SYNTH_NETLIST)
 
 # gatesyn ties the test enable of the clock gates it infers low, so each is
 # moved to scan_en before the layout, or scan shift would stop their clocks.
-$(eval $(call step_inputs,synth,tools/synth.tcl tools/gate_test_enable.py constraints/func.sdc design.json $(RTL_FILES)))
+$(eval $(call step_inputs,synth,tools/synth.tcl tools/gate_test_enable.py constraints/func.sdc $(DESIGN_FILE) $(RTL_FILES)))
 
 $(SYNTH_NETLIST): $(call redo_if_changed,synth)
 	@mkdir -p $(SYNTH_DIR)
@@ -58,7 +59,11 @@ $(SYNTH_NETLIST): $(call redo_if_changed,synth)
 # Layout stages, one database each
 # ----------------------------------------------------------------------------
 
-# Each entry is database:script:previous database.
+# Each entry is database:script:previous database. An ECO build (ECO set,
+# tools/eco1.mk) has its own stages from the base's routed database.
+ifdef ECO
+LAYOUT_STAGES := $(ECO_STAGES)
+else
 LAYOUT_STAGES := \
     2_1_floorplan:floorplan:synth \
     2_2_pins:pins:2_1_floorplan \
@@ -77,20 +82,23 @@ LAYOUT_STAGES := \
     5_5_recover:recover:5_4_eco \
     5_6_swap:swap:5_5_recover \
     6_final:final:5_6_swap
+endif
 
 stage_name     = $(word 1,$(subst :, ,$(1)))
 stage_script   = $(word 2,$(subst :, ,$(1)))
 stage_previous = $(word 3,$(subst :, ,$(1)))
-stage_input    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(FLOW_BUILD)/$(1).odb)
+stage_input    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(if $(filter base,$(1)),$(ECO_BASE_ODB),$(FLOW_BUILD)/$(1).odb))
+
+STAGE_HOOK ?= tools/stage.tcl
 
 define layout_stage
-$(call step_inputs,$(call stage_name,$(1)),flow/$(call stage_script,$(1)).tcl flow/flow.tcl tools/stage.tcl \
-    constraints/func.sdc $(call stage_input,$(call stage_previous,$(1))),$(call stage_previous,$(1)))
+$(call step_inputs,$(call stage_name,$(1)),flow/$(call stage_script,$(1)).tcl flow/flow.tcl $(STAGE_HOOK) \
+    constraints/func.sdc $(call stage_input,$(call stage_previous,$(1))) $($(call stage_name,$(1))_extra),$(call stage_previous,$(1)))
 
 $(FLOW_BUILD)/$(call stage_name,$(1)).odb: $$(call redo_if_changed,$(call stage_name,$(1))) \
         | $(call stage_input,$(call stage_previous,$(1)))
 	@mkdir -p $(FLOW_BUILD)/logs
-	$$(LAYOUT_ENV) LAYOUT_STAGE=$(call stage_script,$(1)) $(LAYPNR) -exit tools/stage.tcl \
+	$$(LAYOUT_ENV) LAYOUT_STAGE=$(call stage_script,$(1)) $(LAYPNR) -exit $(STAGE_HOOK) \
 	    > $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log 2>&1 \
 	    || (rm -f $$@; tail -30 $(FLOW_BUILD)/logs/$(call stage_name,$(1)).log; false)
 	$$(call record_inputs,$(call stage_name,$(1)))

@@ -18,11 +18,12 @@ views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(H
 # without a build. Sign-off compares them with the views just built, so only
 # views-commit writes them, never views or signoff.
 COMMITTED_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+VIEWS_DIR       ?= views
 
 .PHONY: views-commit
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
 # ----------------------------------------------------------------------------
 # Timing model and parasitics, one session a corner
@@ -64,7 +65,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(call redo_if_changed,handoff_files) | $(FLOW_BUILD)
 # Port slacks of the routed block come from OpenROAD on its netlist and SPEF,
 # one corner a session. Each model is then timed in a top with the same
 # constraints and compared port by port.
-MODELS_BUILD := $(BUILD)/models
+MODELS_BUILD ?= $(BUILD)/models
 
 $(MODELS_BUILD)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(FLOW_BUILD)/6_final.odb scripts/port_slack.tcl \
         flow/flow.tcl constraints/func.sdc
@@ -109,7 +110,7 @@ VIEW_LIMIT    := 5
 
 # $(call COMPARE_VIEWS,CORNER,LIBERTY)
 COMPARE_VIEWS = python3 scripts/compare_views.py --corner $(1) --reference $(VIEWS_RELEASE)/$(TOP)_$(1).lib \
-    --model $(2) --limit $(VIEW_LIMIT) --period clk=943 --period pclk=8000
+    --model $(2) --limit $(VIEW_LIMIT) --period clk=943 --period pclk=8000 $(VIEW_ARC_LIMITS)
 
 .PHONY: check-views-release check-views-release-fails
 check-views-release: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
@@ -118,7 +119,9 @@ check-views-release: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(co
 	done; exit $$status
 
 # The bad copies start from the release models, not from the build, so each
-# differs from its reference by exactly its 6 ps shift.
+# differs from its reference by exactly its shift: 6 ps, or for an APB setup
+# arc 1 ps past its own limit where it has one.
+LATE_SETUP_SHIFT ?= 6
 LATE_SETUP   := $(MODELS_BUILD)/late_setup_SS.lib
 LATE_CLOCK   := $(MODELS_BUILD)/late_clock_FF.lib
 EARLY_OUTPUT := $(MODELS_BUILD)/early_output_FF.lib
@@ -127,12 +130,12 @@ SHIFT_GROUP  := python3 tests/cases/shift_timing_group.py
 
 check-views-release-fails:
 	@mkdir -p $(MODELS_BUILD)
-	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_SS.lib $(LATE_SETUP) apb_psel setup_rising 6
+	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_SS.lib $(LATE_SETUP) apb_psel setup_rising $(LATE_SETUP_SHIFT)
 	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_FF.lib $(LATE_CLOCK) clk max_clock_tree_path 6
 	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_FF.lib $(EARLY_OUTPUT) m_eq_tvalid rising_edge -6
 	$(SHIFT_GROUP) $(VIEWS_RELEASE)/$(TOP)_SS.lib $(LONG_PERIOD) clk minimum_period 100
 	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,SS,$(LATE_SETUP)), \
-	    $(MODELS_BUILD)/late_setup.out,release interface,^FAIL +SS apb_psel pclk setup_rising rise_constraint: worse by 6\.0 ps)
+	    $(MODELS_BUILD)/late_setup.out,release interface,^FAIL +SS apb_psel pclk setup_rising rise_constraint: worse by $(LATE_SETUP_SHIFT)\.0 ps)
 	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,FF,$(LATE_CLOCK)), \
 	    $(MODELS_BUILD)/late_clock.out,release interface,^FAIL +FF clk - max_clock_tree_path cell_rise: worse by 6\.0 ps)
 	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,FF,$(EARLY_OUTPUT)), \
