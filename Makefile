@@ -9,6 +9,7 @@ THREADS ?= 4
 .PHONY: all
 all: place
 
+include tools/eco1.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
@@ -18,18 +19,24 @@ include tools/views.mk
 # Sign-off and CI
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 8
 CI_CHECKS      := lock,design,bench,coverage,mutants
+ECO1_CI_CHECKS := lock,design,bench
 
-.PHONY: bench ci
+.PHONY: bench eco1-bench ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
+
+eco1-bench: eco1-sources
+	signoff run $(ECO1_CONFIG) --only $(ECO1_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_eco1_bench
 
 # Each part in a make of its own, so that the checks see the signatures that
 # the flow has just written and do not build the layout again.
 ci:
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory checks checks-fail check-floorplan-fails
 
@@ -42,16 +49,30 @@ ci:
 RECORD  ?= 0
 RELEASE ?= 0
 
-.PHONY: signoff signoff-run
-signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails \
+#
+# The base (release 1.1) and ECO 1 are signed off by two chains side by
+# side. ECO 1 starts from the base's routed database, so the base layout is
+# built first.
+.PHONY: signoff base-signoff eco1-signoff signoff-run
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory -j 2 base-signoff eco1-signoff
+
+base-signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails \
     .WAIT check-views-release .WAIT check-views-release-fails .WAIT timing-record
+
+eco1-signoff:
+	$(MAKE) --no-print-directory $(BUILD)/flow/5_6_swap.odb
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory ECO=eco1 SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff_eco1 \
+	    SIGNOFF_JOBS=$(SIGNOFF_JOBS) eco1-chain
 
 .PHONY: checks-final
 checks-final:
 	$(MAKE) --no-print-directory checks checks-fail SCAN_STAGE=6_final
 
-signoff-run: gds power-sources
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) \
+signoff-run: gds $(if $(ECO),synth,power-sources)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	    $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 # ============================================================================

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -397,11 +398,13 @@ class Model:
 # ============================================================================
 
 class Comparison:
-    def __init__(self, corner, reference, model, limit, periods):
+    def __init__(self, corner, reference, model, limit, periods, arc_limits=()):
         self.corner = corner
         self.reference = reference
         self.model = model
         self.limit = limit
+        self.arc_limits = arc_limits
+        self.allowed = []
         self.faults = []
         self.worst = None
         self.insertion = {}
@@ -578,9 +581,18 @@ class Comparison:
                 self.insertion[pin] = change
         elif self.worst is None or worse > self.worst[0]:
             self.worst = (worse, change, f"{pin} {related} {label} {new.kind}")
-        if worse > self.limit:
-            self.fault(pin, related, label, new.kind, f"worse by {shown(worse, self.limit)} ps "
+        # An arc with a limit of its own is listed where it moves past the
+        # common one.
+        limit = self.limit
+        for pattern, clock, kind, value in self.arc_limits:
+            if fnmatch.fnmatchcase(pin, pattern) and related == clock and timing_type == kind:
+                limit = value
+        if worse > limit:
+            self.fault(pin, related, label, new.kind, f"worse by {shown(worse, limit)} ps "
                        f"at entry {entry}", worse)
+        elif worse > self.limit:
+            self.allowed.append(f"ALLOW {self.corner} {pin} {related} {label} {new.kind}: "
+                                f"worse by {worse:.1f} ps at entry {entry}, within {limit:g} ps")
 
 
 def interpolate(points, values, x):
@@ -615,9 +627,17 @@ def main():
     parser.add_argument("--limit", type=float, default=5.0, help="ps")
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
                         help="a clock's period, for its minimum period and pulse width")
+    parser.add_argument("--arc-limit", action="append", default=[], metavar="PINS:CLOCK:TYPE=PS",
+                        help="a limit of its own for the arcs of the pins (a glob) to the clock of that timing type")
     options = parser.parse_args()
     if not options.limit > 0:
         parser.error("--limit must be above 0 ps")
+    arc_limits = []
+    for text in options.arc_limit:
+        match = re.fullmatch(r"([^:]+):([^:]+):(\w+)=([0-9.]+)", text)
+        if not match:
+            parser.error(f"--arc-limit {text} is not PINS:CLOCK:TYPE=PS")
+        arc_limits.append((match.group(1), match.group(2), match.group(3), float(match.group(4))))
     periods = {}
     for text in options.period:
         clock, _, value = text.partition("=")
@@ -636,8 +656,11 @@ def main():
             print(f"Interface {options.corner}: {role} {path} cannot be read: FAIL")
             return 1
 
-    comparison = Comparison(options.corner, models["reference"], models["model"], options.limit, periods)
+    comparison = Comparison(options.corner, models["reference"], models["model"], options.limit, periods,
+                            arc_limits)
     faults = sorted(comparison.run(), key=lambda fault: -fault[0])
+    for line in comparison.allowed:
+        print(line)
     for _, line in faults[:SHOWN_FAULTS]:
         print(line)
     if len(faults) > SHOWN_FAULTS:
