@@ -41,8 +41,7 @@ proc eco_cell {name master near pins} {
     $inst setPlacementStatus PLACED
 }
 
-# The net that a pin leaves is kept for the route stage, which takes its
-# old wires off.
+# The net that a pin leaves is kept, for its wires and for the route stage.
 proc eco_move_pin {inst pin net} {
     set iterm [[$::block findInst $inst] findITerm $pin]
     lappend ::left_nets [[$iterm getNet] getName]
@@ -60,6 +59,16 @@ foreach inst [$block getInsts] {
 
 source $build_dir/eco1_patch_cells.tcl
 global_connect
+
+# A net that lost a pin loses its wires, which still reach that pin. A net
+# that only gained pins keeps them, and the route stage adds its branches.
+set left_nets [lsort -unique $left_nets]
+foreach name $left_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
@@ -83,7 +92,7 @@ puts "ECO 1: [llength $new_cells] cells placed"
 
 save_stage eco1_1_patch
 set channel [open $build_dir/eco1_left_nets.txt w]
-puts $channel [join [lsort -unique $left_nets] \n]
+puts $channel [join $left_nets \n]
 close $channel
 
 # ----------------------------------------------------------------------------

@@ -16,9 +16,9 @@ file mkdir $report_dir
 
 # Every net that gained a pin has a new cell on it. The router updates only
 # the nets edited inside its session, so each new cell is moved one site
-# aside and back there. A net that only gained pins keeps its wires, and
-# the router adds the branches to them, so the port paths among them keep
-# their delays. A net that lost a pin loses its wires, which reach that pin.
+# aside and back there. A net that only gained pins kept its wires, and the
+# router adds the branches to them, so the port paths among them keep their
+# delays. The nets that lost a pin lost their wires in the patch stage.
 set new_cells {}
 foreach inst [$block getInsts] {
     if {[string match eco1_* [$inst getName]]} {
@@ -44,9 +44,10 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# The long wires between the solver and the register block get triple
-# spacing, or their coupling slows the output paths that they pass.
-create_ndr -name eco1_spaced -spacing {M1:Pad *3} -width {M1:Pad *1}
+# The long wires between the solver and the register block pass among the
+# output registers, and get six times the spacing, or their coupling slows
+# the output paths of the timing models.
+create_ndr -name eco1_spaced -spacing {M1:Pad *6} -width {M1:Pad *1}
 foreach name [dict keys $touched] {
     if {[regexp {^eco1_(gain_[0-9]+|word1[34])_net$} $name]} {
         assign_ndr -ndr eco1_spaced -net $name
@@ -62,12 +63,6 @@ foreach inst $new_cells {
     $inst setLocation $x $y
 }
 
-foreach net [dict values $left] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 puts "ECO 1: [dict size $touched] nets routed, [dict size $left] of them anew, on [llength $new_cells] new cells"
 
 global_route -end_incremental

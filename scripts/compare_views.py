@@ -398,12 +398,13 @@ class Model:
 # ============================================================================
 
 class Comparison:
-    def __init__(self, corner, reference, model, limit, periods, arc_limits=()):
+    def __init__(self, corner, reference, model, limit, periods, arc_limits=(), clock_change=False):
         self.corner = corner
         self.reference = reference
         self.model = model
         self.limit = limit
         self.arc_limits = arc_limits
+        self.clock_change = clock_change
         self.allowed = []
         self.faults = []
         self.worst = None
@@ -540,8 +541,9 @@ class Comparison:
     def compare_table(self, key, timing_type, reference, new):
         pin, related, label = key
 
-        # A clock's own limits hold against its period, not the release
-        if timing_type in CLOCK_LIMIT_TYPES:
+        # A clock's own limits hold against its period, not the release,
+        # unless they are judged by their change as constraints are.
+        if timing_type in CLOCK_LIMIT_TYPES and not self.clock_change:
             period = self.periods.get(pin)
             if period is None:
                 self.fault(pin, related, label, new.kind, "no period given for this clock")
@@ -627,6 +629,9 @@ def main():
     parser.add_argument("--limit", type=float, default=5.0, help="ps")
     parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
                         help="a clock's period, for its minimum period and pulse width")
+    parser.add_argument("--clock-limits", choices=("period", "change"), default="period",
+                        help="judge a clock's minimum period and pulse width against its period, "
+                             "or by their change like a constraint")
     parser.add_argument("--arc-limit", action="append", default=[], metavar="PINS:CLOCK:TYPE=PS",
                         help="a limit of its own for the arcs of the pins (a glob) to the clock of that timing type")
     options = parser.parse_args()
@@ -657,7 +662,7 @@ def main():
             return 1
 
     comparison = Comparison(options.corner, models["reference"], models["model"], options.limit, periods,
-                            arc_limits)
+                            arc_limits, options.clock_limits == "change")
     faults = sorted(comparison.run(), key=lambda fault: -fault[0])
     for line in comparison.allowed:
         print(line)

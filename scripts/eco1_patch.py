@@ -240,10 +240,13 @@ def main():
 
     # The gain pair of each bit is chosen beside the solver, so one wire a
     # bit runs to the read register, which joins it to the released read mux.
+    # A buffer drives that wire of about 150 um within the slew limit.
     for bit in range(32):
-        cell(f"eco1_gain_{bit}", "OAI22x1_ASAP7_75t_R", [gains[bit], gains[32 + bit]],
+        pair = [gains[bit], gains[32 + bit]]
+        cell(f"eco1_pair_{bit}", "OAI22x1_ASAP7_75t_R", pair,
              {"A1": "eco1_word13_far", "A2": qn(gains[bit]),
-              "B1": "eco1_word14_far", "B2": qn(gains[32 + bit]), "Y": f"eco1_gain_{bit}"})
+              "B1": "eco1_word14_far", "B2": qn(gains[32 + bit]), "Y": f"eco1_pair_{bit}"})
+        cell(f"eco1_gain_{bit}", "BUFx4_ASAP7_75t_R", pair, {"A": f"eco1_pair_{bit}", "Y": f"eco1_gain_{bit}"})
         data = cells[read_data[bit]][1]["D"]
         cell(f"eco1_read_{bit}", "OR2x2_ASAP7_75t_L", [read_data[bit]],
              {"A": data, "B": f"eco1_gain_{bit}", "Y": f"eco1_read_{bit}"})
