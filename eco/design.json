@@ -54,9 +54,9 @@
   "bench": {
     "top": "giewont_cet_tb",
     "files": [
-      "tb/models/fakeram7_256x256.sv",
-      "tb/models/fakeram7_2048x39.sv",
-      "tb/models/fakeram7_64x256.sv",
+      "build/eco1/src/tb/models/fakeram7_256x256.sv",
+      "build/eco1/src/tb/models/fakeram7_2048x39.sv",
+      "build/eco1/src/tb/models/fakeram7_64x256.sv",
       "build/eco1/src/model/cet_model_pkg.sv",
       "build/eco1/src/tb/giewont_cet_tb_pkg.sv",
       "build/eco1/src/tb/giewont_cet_tb.sv"
@@ -74,11 +74,13 @@
       "+test=errors",
       "+test=pilots",
       "+test=long",
-      "+test=holds +lanes=2"
+      "+test=holds +lanes=2",
+      "+test=gains",
+      "+test=gains_cut"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/src/model/cet_model_pkg.sv",
+  "model": "model/cet_model_pkg.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram7_2048x39",
