@@ -47,16 +47,42 @@ if {![info exists ::env(RECORD_FROM)]} {
         }
     }
 
-    # One corner a session, so the SRAMs' typical views keep their own names.
-    set liberty_files {}
-    foreach vt {LVT SLVT} {
-        lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                              $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                              $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-                              $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-                              $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    # The kit's clock gates put a condition on one CLK to GCLK fall arc. Once
+    # scan_en makes it true, as in shift mode, the timer drops the gate's
+    # unconditioned arc, the only one for the rising edge, and the clock stops
+    # at every gate. Run-time copies of the views leave that condition out,
+    # as sign-off's views do.
+    proc gate_view {file} {
+        set copy $::record_dir/views/[file tail $file]
+        file mkdir [file dirname $copy]
+        set in [open $file]
+        set out [open $copy w]
+        set last ""
+        while {[gets $in line] >= 0} {
+            if {[string trim $last] eq "timing_type : combinational_fall;"
+                && [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+                regsub {\S.*$} $line {} line
+            }
+            puts $out $line
+            set last $line
+        }
+        close $in
+        close $out
+        return $copy
     }
-    lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+
+    # One corner a session, so the SRAMs' typical views keep their own names.
+    # Every threshold is read, in sign-off's order, because the threshold
+    # swap puts registers and AO/OA gates on RVT cells. A cell without a
+    # view is no register and has no arcs, and its pins load no net.
+    set liberty_files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend liberty_files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                              $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                              $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                              [gate_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] \
+                              $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
     foreach master $macro_masters {
         lappend liberty_files $lib_dir/$master.lib
     }
@@ -69,6 +95,20 @@ if {![info exists ::env(RECORD_FROM)]} {
     }
     read_def $def_file
     read_spef $spef_file
+
+    # Cells with signal pins but no view
+    set no_view {}
+    foreach instance [sta::network_leaf_instances] {
+        if {[$instance liberty_cell] ne "NULL"} continue
+        set inst [sta::sta_to_db_inst $instance]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict incr no_view [[$inst getMaster] getName]
+                break
+            }
+        }
+    }
 
     set ::clock_tree_built 1
     source $sdc_file
@@ -85,6 +125,7 @@ if {![info exists ::env(RECORD_FROM)]} {
     puts $figures [list parasitics $spef_file]
     puts $figures [list mode $mode]
     puts $figures [list corner $corner]
+    puts $figures [list no_view [tcl::mathop::+ 0 {*}[dict values $no_view]] [dict keys $no_view]]
 
     # ------------------------------------------------------------------------
     # Worst endpoints and the worst path of each group
@@ -235,7 +276,7 @@ proc report_lines {name} {
 
 # Every line of the figures is a Tcl list: a known key, then its values.
 set figure_shapes {
-    layout 1 parasitics 1 mode 1 corner 1 worst_setup 1 worst_hold 1 near_setup 4 near_hold 4
+    layout 1 parasitics 1 mode 1 corner 1 no_view 2 worst_setup 1 worst_hold 1 near_setup 4 near_hold 4
     registers 3 register_centre 2 latest_register 3 typical_register 3 clock_pin 3 trunk_buffer 4
     scan_enables 1
 }
@@ -264,6 +305,10 @@ if {![llength $trunk]} {
 }
 if {[lindex [dict get $figures corner] 0] ne $corner} {
     fail "the reports are of corner [dict get $figures corner], not $corner"
+}
+lassign [dict get $figures no_view] count masters
+if {$count != 0} {
+    fail "$count cells of the layout have no timing view ([join $masters {, }])"
 }
 
 # Lines of report_checks -format full_clock_expanded -fields fanout
