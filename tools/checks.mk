@@ -328,7 +328,8 @@ timing-record: $(FLOW_BUILD)/6_final.def $(SIGNOFF_SPEF_DIR)/SS.spef $(SIGNOFF_S
 	@cat $(TIMING_RECORD)/SS/record.txt $(TIMING_RECORD)/FF/record.txt
 
 # Reads the kept SS reports again, once with a line that the timer does not
-# print and once without the clock trunk.
+# print, once without the clock trunk and once with registers that had no
+# timing view.
 TIMING_DAMAGED := $(TIMING_RECORD)/damaged
 
 timing-record-fails:
@@ -344,3 +345,8 @@ timing-record-fails:
 	! cmp -s $(TIMING_RECORD)/SS/figures.rpt $(TIMING_DAMAGED)/no_trunk/figures.rpt
 	@$(call EXPECT_FAIL,$(call TIMING_SESSION,SS,$(TIMING_DAMAGED)/no_trunk_record,RECORD_FROM=$(TIMING_DAMAGED)/no_trunk), \
 	    $(TIMING_DAMAGED)/no_trunk.out,timing record,^FAIL .*no trunk buffer)
+	cp -r $(TIMING_RECORD)/SS $(TIMING_DAMAGED)/no_view
+	sed -i -f tests/cases/timing_no_view.sed $(TIMING_DAMAGED)/no_view/figures.rpt
+	! cmp -s $(TIMING_RECORD)/SS/figures.rpt $(TIMING_DAMAGED)/no_view/figures.rpt
+	@$(call EXPECT_FAIL,$(call TIMING_SESSION,SS,$(TIMING_DAMAGED)/no_view_record,RECORD_FROM=$(TIMING_DAMAGED)/no_view), \
+	    $(TIMING_DAMAGED)/no_view.out,timing record,^FAIL .*cells of the layout have no timing view)
