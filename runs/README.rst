@@ -38,4 +38,6 @@ record equals p8_timing_paths.rst. Runs P11 and P12 chose the recovery of
 release 1.1: P11 split the power of run P8's layout, and P12 built a layout
 for each step, with the flow's slack figures and sign-off's power; its record
 lists them. Run P13 signed off the recovered layout of release 1.1, and
-run P14, the release run from a clean clone, rebuilt it unchanged.
+run P14, the release run from a clean clone, rebuilt it unchanged. The
+timing record of those runs left the RVT cells of the threshold swap
+untimed; p13_timing_paths.rst gives the corrected record of that layout.

@@ -89,8 +89,8 @@ keeps the outline and every pin of release 1.0 and adds the RVT implant
 layers to its obstructions.
 
 The timing record (``make timing-record``) read the layout at SS and FF
-with sign-off's parasitics. Its figures differ from sign-off's by 1 to 1.6
-ps, where in run P8 they were equal::
+with sign-off's parasitics and passed, but its figures differed from
+sign-off's by 1 to 1.6 ps, where in run P8 they were equal::
 
     Timing record of mode func at SS
     Worst setup slack 31.7 ps, worst hold slack 28.1 ps
@@ -98,18 +98,13 @@ ps, where in run P8 they were equal::
     Worst setup slack 277.2 ps, worst hold slack 9.3 ps
     Hold endpoints under 10 / 20 ps: 2 / 1289
 
-The two hold endpoints under 10 ps are scan links (9.3 and 9.6 ps), where a
-flop's QN drives the next flop's SI, and the worst setup path runs from
-``u_correct_update.product_qi[0]`` to ``u_correct_update.sum_q[27]``.
-Sign-off gives +33.3 ps of setup at SS and +10.3 ps of hold at FF. The
-record reads the RVT views after the LVT and SLVT ones, sign-off before
-them; the cause of the difference was not traced further, and sign-off's
-figures are those recorded. The insertion of ``clk`` at SS, by stage, is
-62.9 to 71.3 ps for the trunk, 155.3 to 178.8 ps above the gate, 19.8 to
-24.3 ps in the gate and 51.3 to 58.8 ps below it, 333.2 ps in all to the
-latest register under the late derate. The record counts 3,924
-registers of ``clk`` with a mean arrival of 297.5 ps, where sign-off gives
-298.1 ps.
+It also counted 3,924 registers of ``clk``, where sign-off counts 11,346.
+The record read no timing view for the RVT scan flops and the AO and OA
+gates of the threshold swap, so those registers and every path through
+those gates went untimed, and the nets to their pins were timed without
+those pins' load. Sign-off's figures, which are those recorded, are right. The
+corrected record gives sign-off's slack at every endpoint of this layout;
+its figures, the cause and the fix are in p13_timing_paths.rst.
 
 3. What this run does not show
 ==============================
@@ -118,6 +113,6 @@ registers of ``clk`` with a mean arrival of 297.5 ps, where sign-off gives
 * Figures that touch the SRAMs rest on their typical-only views and the
   specification's power estimates.
 * The port paths keep the hold margin of release 1.0; the 10 ps of the
-  recovery round hold for every other path by sign-off's figures, and by
-  the timing record's for all but two scan links.
+  recovery round hold for every other path by sign-off's figures and by
+  the corrected timing record's (p13_timing_paths.rst).
 * Mutant survivors 97 and 98 remain, as listed in the README.

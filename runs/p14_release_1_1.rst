@@ -62,6 +62,8 @@ passed at both corners with run P13's figures.
 * DRC judged 128 of the 640 windows of the die, as in every run.
 * Figures that touch the SRAMs rest on their typical-only views and the
   specification's power estimates.
-* The timing record's figures lie 1 to 1.6 ps under sign-off's, as in run
-  P13, and the cause is not traced.
+* The timing record's figures lay 1 to 1.6 ps under sign-off's, as in run
+  P13, because the record read no timing view for the RVT cells of the
+  threshold swap. The corrected record equals sign-off on this layout
+  (p13_timing_paths.rst).
 * Mutant survivors 97 and 98 remain, as listed in the README.
