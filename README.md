@@ -217,13 +217,14 @@ checks.
   outputs and crossings are not checked by it, and capture timing has no
   constraints of its own. Counter wrap is checked on the register block
   alone, because 2^32 events do not fit the top-level bench.
-- Sign-off gives +10.3 ps of hold at FF, but the timing record of run P13,
-  which times the same layout and parasitics in its own session, gives 9.3
-  and 9.6 ps at two scan links (a flop's QN driving the next flop's SI) and
-  31.7 ps of setup at SS against sign-off's 33.3 ps. In run P8 the two agreed.
-  The record reads the RVT views after the LVT and SLVT ones and sign-off
-  before them; the cause of the 1 to 1.6 ps was not traced further. The
-  SRAMs' views are typical-only and ask for a flat 50 ps hold.
+- The timing record of runs P13 and P14 read no timing view for the RVT
+  cells that the threshold swap brought in (7,422 scan flops and 5,548
+  AO/OA gates), so it timed 3,924 registers of `clk` and gave +9.3 ps of
+  hold and +31.7 ps of setup. Corrected, it reads every threshold's views
+  as sign-off does, fails on a cell without a view, and equals sign-off at
+  every endpoint of that layout (+10.3 ps hold at FF, +33.3 ps setup at SS,
+  11,346 registers of `clk`; runs/p13_timing_paths.rst). The SRAMs' views
+  are typical-only and ask for a flat 50 ps hold.
 
 ## Layout of the repository
 
