@@ -104,3 +104,37 @@ the tree repair, because any change at the tree builds a new layout whose
 port arcs moved by up to 115 ps (run P12, section 1). And the round leaves
 the port paths untouched, since a hold buffer on an input path lengthens
 its setup arc: the hold margin there stays that of release 1.0.
+
+4. Review of the ECO 1 plan (release 1.2)
+=========================================
+
+The plan of ECO 1, the pilot gain read-back on the routed layout of release
+1.1, was reviewed by one reviewer who had no part in it, given the
+requirements and the released project. The five faults found are listed in the
+following table, with the fix and the check or run that covers each. The
+figures are those of run P16, the sign-off of release 1.2, and of the patch
+tries of run P15.
+
+====  ======================================================  ===========================================================  ==============================================
+No.   Failing case                                            Fix                                                          Covered by
+====  ======================================================  ===========================================================  ==============================================
+E1    The database after the threshold swap holds fill in     The ECO's first stage removes the fill and saves the         sign-off ``frozen`` of the ECO configuration
+      every free site, so the patch must remove cells to      result as the frozen start; the fill returns after           in run P16 (placement, clock tree, ports,
+      place its own, and the frozen placement fails on any    routing.                                                     pins, pin order and outline kept)
+      start cell removed.
+E2    Mapping words 13 and 14 widens the decode between       The decode is treated as a port path: the new decode         ``make check-views-release`` on the ECO's
+      ``apb_paddr`` and the transfer registers, and with no   replaces the released OR at the same depth, APB setup arcs   models in run P16, with its failing case at
+      cell removable a new level moves the APB setup arcs     into ``pclk`` registers may grow by 25 ps, all other arcs    26 ps; models also compared on the patched
+      past 5 ps.                                              by 5 ps.                                                     database before routing
+E3    Editing rtl/, tb/ and model/ in place and adding a      RTL, testbench and model changes are patches in eco/,        sign-off ``lock`` on both configurations in
+      frozen table to the block's configuration lays the      applied to a copy under build/eco1; the base still signs     CI; ``make signoff`` runs both
+      new RTL out from scratch, and the locked testbench      off; the ECO has its own configuration with the locked
+      fails the lock.                                         limits, the frozen table and its goals.
+E4    A proof against release 1.1 cannot express "no access   One committed proof wrapper for both designs maps words      ``make check-rtl-release`` in run P16 and its
+      to 0x034 or 0x038" through held inputs, and modules     13 and 14 to word 15; its time was measured before its       failing case outside the new function
+      whose ports differ cannot be compared.                  budget was set.
+E5    A symbol cut by TONE_CUT after some pilots starts a     A flush solve leaves GAIN0 and GAIN1 unchanged, and the      testbench case that reads both registers after
+      flush solve, and a register loaded on every solve       proof states the case.                                       a cut symbol (``gains`` run)
+      would return a gain that no data symbol used.
+====  ======================================================  ===========================================================  ==============================================
+

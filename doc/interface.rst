@@ -223,6 +223,44 @@ update pass reads the data bins again, and its read of such a word sets
 ECC_SINGLE but is not counted. A word with a double error is not counted, nor
 is a word of a symbol that is abandoned before its output.
 
+Release 1.2 carries ECO 1, which adds the two read-only registers of the
+following table at words 13 and 14. The released map leaves both words
+unmapped. Word 15 (0x03C) and every other address outside the map still
+complete with ``apb_pslverr``.
+
+=======  ============  ======  ====================================================  ==============
+Address  Name          Access  Fields                                                Takes effect
+=======  ============  ======  ====================================================  ==============
+0x034    GAIN0         RO      15:0 g_I, 31:16 g_Q of antenna 0 (0x0000_4000)        live
+0x038    GAIN1         RO      15:0 g_I, 31:16 g_Q of antenna 1 (0x0000_4000)        live
+=======  ============  ======  ====================================================  ==============
+
+Each register holds the gain g_a of the pilot solve (Channel Tracker
+specification, section 3.3) of the latest data symbol whose gain the pass
+sequencer stored for its output and update passes. The fields are two's
+complement in the gain's own format, in which 16,384 is 1.0. A symbol with a
+zero pilot sum or energy gives unity, 0x0000_4000, and sets PILOT_ZERO. A
+symbol cut by TONE_CUT before the edge that takes its last pilot beat starts a
+flush solve if some of its pilots were taken, and a flush solve's result is
+not used, so it leaves both registers unchanged. A symbol cut 16 or more
+running edges after that edge has a complete solve, whose gain the pass
+sequencer stores and both registers take within 34 running edges of its last
+pilot beat, although the symbol's passes are abandoned. A cut in between may
+do either. From a core reset until the first stored gain both registers read
+0x0000_4000. A write to either is ignored without an error.
+
+A read takes both halves of a register on one ``clk`` edge, the edge that
+takes the read data inside the APB access (section 4.1). The registers take
+data symbol d's gain on the edge that ends the rounding step of its solve,
+the running edge (section 7.1) before the one on which the pass sequencer
+stores the gain for d's passes. That edge comes after the edge that
+takes d's last pilot tone beat, and no later than the edge on which d's
+output pass offers its first beat on ``m_eq``. The registers then hold d's
+gain until the same edge of the next data symbol whose gain is stored. A read
+whose whole access lies between d's first output beat and the last pilot
+beat of the next data symbol therefore returns d's gain, and a read across
+such a change returns the old gain or the new one.
+
 4.3 Status bits
 ---------------
 

@@ -173,7 +173,8 @@ With ``den = Sn_I^2 + Sn_Q^2`` and e = k_e - k_s + 10, the gain is
 where round() takes the exact quotient to nearest, ties away from zero. This
 is E conj(S) / (16 \|S|^2) in the format of the gain, so that Y g lies on the
 scale of the channel. The hardware computes the four quotients (I and Q of
-both antennas) in parallel with radix-2 dividers.
+both antennas) in parallel with radix-2 dividers. From release 1.2 on, the
+gain of the latest data symbol can be read back over APB (section 11).
 
 3.4 Tone correction
 -------------------
@@ -578,3 +579,81 @@ symbol_cycles              mean length in cycles of an output pass, first beat t
 turnaround_cycles          largest turnaround seen (section 4.4)
 stall_cycles               length of the stall run in cycles
 =========================  =====================================================================
+
+11. ECO 1: pilot gain read-back
+===============================
+
+Release 1.2 lets the receiver's firmware read the gain g_a of the latest data
+symbol for each antenna, to track residual frequency offset and phase noise.
+GAIN0 and GAIN1 are specified in the Giewont-CET Interface Specification,
+section 4.2. The change is made as a functional ECO on the routed layout of
+release 1.1, so no register is added and every placed cell stays where it
+is. The outline, pins, clock tree, scan chains and timing models of release
+1.0 are kept.
+
+11.1 Logic
+----------
+
+The solver's output register already holds both antennas' gains between
+solves, and the read path takes them from there. The changes are listed in
+the following table.
+
+===================  ==========================================================================
+Unit                 Change
+===================  ==========================================================================
+APB slave            words 13 and 14 are mapped, so the decode of the unmapped words keeps
+                     word 15 and words 28 to 31
+Register block       read words 13 and 14 return the gain pair of antenna 0 and 1
+Pilot solve          the gain register loads unity (16,384 + j0) in the core reset and keeps
+                     its value through a flush solve
+Pass sequencer       gives the solver the state of a pending flush solve
+===================  ==========================================================================
+
+A flush solve's result was discarded in release 1.1 and is still discarded,
+and the gain register was read only on the edge that stores a data symbol's
+gain. Both new behaviours of that register are therefore unseen at every port
+but the two new read words, which the equivalence proof against release 1.1
+shows (section 11.3). The reset value comes from logic ahead of the gain
+register, and the flush case from the enable of its clock gates.
+
+11.2 Layout
+-----------
+
+The ECO starts from the routed database of release 1.1 after the threshold
+swap. Its stages are listed in the following table.
+
+=========================  ==================================================================
+Stage                      Work
+=========================  ==================================================================
+eco1_0_start               the fill is removed, and the result is the frozen start of sign-off
+eco1_1_patch               the patch cells and connections are added, and the new cells are
+                           legalized into free sites next to the cells they connect, with every
+                           base cell locked
+eco1_2_route               only the nets that the patch touched are routed again, then the fill
+                           returns
+6_final                    final database, netlist, DEF, reports and the hand-off views
+=========================  ==================================================================
+
+The patch is written at build time from the start netlist by
+scripts/eco1_patch.py, which finds each point by register name and, for the
+address decode, by logic function. The new decode replaces the released
+three-input OR at the same depth, so that the APB setup arcs into ``pclk``
+registers stay within the 25 ps that the 8 ns period and the 3.6 ns budgets
+allow. That OR stays in place without a load, as no base cell is removed.
+Each bit's gain pair is chosen by an OAI22 on the gain registers' QN beside
+them, and a BUFx4 drives the wire of about 150 um to the read register. The
+32 wires run through the area of the output registers, and they get six
+times the spacing so that their coupling does not slow the output paths. A
+net that only gained a pin keeps its wires, so the APB inputs' paths keep
+their delays.
+
+11.3 Verification
+-----------------
+
+The testbench of release 1.1 runs with a patch that adds the read-back cases,
+and the equivalence proof of the patched RTL against release 1.1 maps words
+13 and 14 to the unmapped word 15 in both designs. The ECO has its own
+sign-off configuration with the block's limits, a frozen table that holds the
+placement, clock tree, ports, pins and outline to the start, and its own
+goals.
+
