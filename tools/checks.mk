@@ -217,11 +217,53 @@ RTL_RELEASE_CHECK = \
         echo "FAIL  $$control, unchanged, not proved equal to release 1.0 (exit $$proof)"; status=1; fi; \
     exit $$status
 
-.PHONY: check-rtl-release check-rtl-release-fails
-check-rtl-release: $(RTL_RELEASE_INPUTS)
-	@$(call RTL_RELEASE_CHECK,.,$(RTL_RELEASE_BUILD))
+# ----------------------------------------------------------------------------
+# ECO 1 against release 1.1
+# ----------------------------------------------------------------------------
 
-check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.patch
+# Release 1.1 and the ECO's patched copy are each read with the one wrapper
+# file, whose two blocks hold the four changed modules, and each block is
+# proved equal at its ports from reset. The relation files in tools/ state
+# how the gain registers and the held request indexes are related; the
+# checker proves them before it uses them. The twin adds a change outside the
+# new function to the ECO's copy and passes only on exit 1 with a difference
+# at a corrected gain.
+ECO1_RELEASE_COMMIT := 1370015
+ECO1_WRAPPER        := eco/release_proof_wrapper.sv
+ECO1_RELEASE_BUILD  := $(CHECKS_BUILD)/eco1_release
+ECO1_RELEASE_BLOCKS := registers solver
+ECO1_RELEASE_INPUTS := $(ECO1_WRAPPER) tools/eco1_release_proof.sh tools/eco1_release_proof.yaml \
+    tools/proof_hints.py $(foreach block,$(ECO1_RELEASE_BLOCKS),tools/eco1_$(block).hints)
+ECO1_RELEASE_PROOF   = THREADS=$(THREADS) tools/eco1_release_proof.sh $(ECO1_RELEASE_COMMIT) $(ECO1_WRAPPER) \
+    release_proof_$(1) tools/eco1_$(1).hints $(2) $(3)
+ECO1_FLUSH_LEVEL    := $(CHECKS_BUILD)/eco1_flush_level
+
+ECO1_RELEASE_CHECK = \
+    mkdir -p $(ECO1_RELEASE_BUILD); status=0; \
+    for block in $(ECO1_RELEASE_BLOCKS); do \
+        log=$(ECO1_RELEASE_BUILD)/$$block.log; \
+        if $(call ECO1_RELEASE_PROOF,$$block,$(ECO1_SOURCES),$(ECO1_RELEASE_BUILD)/$$block) > $$log 2>&1; then \
+            grep -h "eqcheck ended\|Verdict:" $$log; \
+            echo "PASS  ECO 1 $$block block proved equal to release 1.1 from reset"; \
+        else proof=$$?; cat $$log; \
+            echo "FAIL  ECO 1 $$block block not proved equal to release 1.1 (exit $$proof)"; status=1; fi; \
+    done; \
+    exit $$status
+
+# ----------------------------------------------------------------------------
+# Release proofs
+# ----------------------------------------------------------------------------
+
+# Both checks run, and either one failing fails the target
+.PHONY: check-rtl-release check-rtl-release-fails
+check-rtl-release: $(RTL_RELEASE_INPUTS) $(ECO1_RELEASE_INPUTS) eco1-sources
+	@status=0; \
+	($(call RTL_RELEASE_CHECK,.,$(RTL_RELEASE_BUILD))) || status=1; \
+	($(ECO1_RELEASE_CHECK)) || status=1; \
+	exit $$status
+
+check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.patch \
+    $(ECO1_RELEASE_INPUTS) eco1-sources tests/cases/eco1_flush_level.patch
 	rm -rf $(NEEDLESS_HOLD) && mkdir -p $(NEEDLESS_HOLD)
 	cp -r rtl $(NEEDLESS_HOLD)/rtl
 	patch -s -p1 -d $(NEEDLESS_HOLD) < tests/cases/hold_without_need.patch
@@ -231,6 +273,14 @@ check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.pat
 	    && grep -qE "Found difference for PO: hold_(lanes|chan|tone|io)" $(NEEDLESS_HOLD).out; then \
 	    echo "release proof fails on it, as it must"; \
 	else echo "release check ended with $$status, not with a difference on a hold"; false; fi
+	rm -rf $(ECO1_FLUSH_LEVEL) && mkdir -p $(ECO1_FLUSH_LEVEL)
+	cp -r $(ECO1_SOURCES)/rtl $(ECO1_FLUSH_LEVEL)/rtl
+	patch -s -p1 -d $(ECO1_FLUSH_LEVEL) < tests/cases/eco1_flush_level.patch
+	@$(call ECO1_RELEASE_PROOF,solver,$(ECO1_FLUSH_LEVEL),$(ECO1_FLUSH_LEVEL)/work) > $(ECO1_FLUSH_LEVEL).out 2>&1; \
+	status=$$?; cat $(ECO1_FLUSH_LEVEL).out; \
+	if [ $$status -eq 1 ] && grep -qE "Found difference for PO: [ou]_gain" $(ECO1_FLUSH_LEVEL).out; then \
+	    echo "ECO proof fails on it, as it must"; \
+	else echo "ECO proof ended with $$status, not with a difference at a corrected gain"; false; fi
 
 # ----------------------------------------------------------------------------
 # Cycle timing rules of the testbench

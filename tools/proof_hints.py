@@ -52,7 +52,7 @@ for raw in open(relation):
         if line.startswith("unpaired "):
             unpaired.add(line.split()[1])
             continue
-        line = re.sub(r"\b([AB]):([A-Za-z_]\w*(?:\[\d+\])?)", lambda m: word(m.group(1), m.group(2)), line)
+        line = re.sub(r"\b([AB]):([A-Za-z_][\w.]*(?:\[\d+\])?)", lambda m: word(m.group(1), m.group(2)), line)
         inverted = re.match(r"(map|start) ~(\w+) = (.*)$", line)
         if inverted:
             line = f"{inverted.group(1)} {inverted.group(2)} = ~({inverted.group(3)})"
