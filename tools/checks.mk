@@ -254,16 +254,11 @@ ECO1_RELEASE_CHECK = \
 # Release proofs
 # ----------------------------------------------------------------------------
 
-# Both checks run, and either one failing fails the target
-.PHONY: check-rtl-release check-rtl-release-fails
-check-rtl-release: $(RTL_RELEASE_INPUTS) $(ECO1_RELEASE_INPUTS) eco1-sources
-	@status=0; \
-	($(call RTL_RELEASE_CHECK,.,$(RTL_RELEASE_BUILD))) || status=1; \
-	($(ECO1_RELEASE_CHECK)) || status=1; \
-	exit $$status
+.PHONY: check-rtl-release check-rtl-release-fails check-rtl-release-eco1 check-rtl-release-eco1-fails
+check-rtl-release: $(RTL_RELEASE_INPUTS)
+	@$(call RTL_RELEASE_CHECK,.,$(RTL_RELEASE_BUILD))
 
-check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.patch \
-    $(ECO1_RELEASE_INPUTS) eco1-sources tests/cases/eco1_flush_level.patch
+check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.patch
 	rm -rf $(NEEDLESS_HOLD) && mkdir -p $(NEEDLESS_HOLD)
 	cp -r rtl $(NEEDLESS_HOLD)/rtl
 	patch -s -p1 -d $(NEEDLESS_HOLD) < tests/cases/hold_without_need.patch
@@ -273,6 +268,13 @@ check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.pat
 	    && grep -qE "Found difference for PO: hold_(lanes|chan|tone|io)" $(NEEDLESS_HOLD).out; then \
 	    echo "release proof fails on it, as it must"; \
 	else echo "release check ended with $$status, not with a difference on a hold"; false; fi
+
+# The ECO proof runs in make signoff, not in CI: each block takes its whole
+# budget when it ends undecided.
+check-rtl-release-eco1: $(ECO1_RELEASE_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv
+	@$(ECO1_RELEASE_CHECK)
+
+check-rtl-release-eco1-fails: $(ECO1_RELEASE_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv tests/cases/eco1_flush_level.patch
 	rm -rf $(ECO1_FLUSH_LEVEL) && mkdir -p $(ECO1_FLUSH_LEVEL)
 	cp -r $(ECO1_SOURCES)/rtl $(ECO1_FLUSH_LEVEL)/rtl
 	patch -s -p1 -d $(ECO1_FLUSH_LEVEL) < tests/cases/eco1_flush_level.patch
