@@ -94,7 +94,10 @@ ECO1_CHECKS_FAIL := check-scan-fails check-capture-fails check-reset-fails check
 ifeq ($(ECO),eco1)
 .PHONY: eco1-chain eco1-checks
 eco1-chain: eco1-check-preroute .WAIT views .WAIT signoff-run .WAIT eco1-checks .WAIT check-models \
-    .WAIT check-models-fails .WAIT check-views-release .WAIT check-views-release-fails .WAIT timing-record
+    .WAIT check-models-fails .WAIT check-views-release .WAIT check-views-release-fails .WAIT timing-record \
+    .WAIT check-rtl-release-eco1-fails .WAIT check-rtl-release-eco1
+
+eco1-checks: $(ECO1_CHECKS) .WAIT $(ECO1_CHECKS_FAIL)
 endif
 
 # ----------------------------------------------------------------------------
