@@ -11,28 +11,29 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 
 ![Layout of giewont_cet: tone buffers on the west edge, channel banks along the north edge, grid memory on the east edge, logic in the southern half](doc/layout.png)
 
-The picture is made by `make picture` from the final DEF (rows, macros and the M8/M9 straps; signal wires hidden).
+The picture is made by `make picture PICTURE_DEF=build/eco1/6_final.def` from the final DEF of release 1.2 (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: release 1.1 signed off (run P13, commit 7d60212; release run
-P14, commit 1370015).** Release 1.1 lowers the standard-cell power and
-leakage of release 1.0 in the released outline, without changing the
-block's function, ports or interface timing. Its release run, `make signoff
-RELEASE=1` from a clean clone of commit 1370015 with an empty HOME, rebuilt
-the same layout and ended in SIGNOFF PASS with the release bars, its
-`record` check finding every figure equal to run P13's
-(runs/p14_release_1_1.rst). `make signoff RECORD=1` on commit 7d60212 ended
-in SIGNOFF PASS: 29
-checks passed, both modes at every corner, and the rest had nothing to judge
-(no frozen design, no antenna rules in the kit, one level, no planted faults,
-and the figures' record, which that run wrote). The own checks, the
-read-back of the timing models, their comparison with release 1.0, the
-proof of the RTL against release 1.0 and the timing record passed after it
-(runs/p13_release_1_1.rst). The block is flat and has one level, so that
-run's timing is also its flat timing. Timing, power and drop that touch the
-SRAMs rest on their typical-only views and the specification's power
-estimates, so they are estimates. signoff/pending is empty. The releases and
-their sign-off runs are named under "Release" below; what is known to be
-weak is listed at the end.
+**Status: release 1.2 (ECO 1) signed off in run P16 (commit b3073c3), with
+one own check open; its release run is still to be made.** Release 1.2 adds
+the pilot gain read-back registers GAIN0 and GAIN1 (Interface Specification,
+section 4.2) as a functional ECO on the routed layout of release 1.1: 172
+cells are added in free sites, no base cell moves, and the outline, pins,
+clock tree, scan chains and timing models of release 1.0 are kept. In run
+P16, `make signoff RECORD=1`, the base ended in SIGNOFF PASS with its
+figures equal to run P13's, and ECO 1 passed 29 checks with its own goals,
+`frozen` among them; its `routing` check, whose tool the machine's memory
+killer stopped in that run, passed when run alone
+(runs/p16_release_1_2.rst). Every own check, the model read-back and the
+comparison with release 1.0 passed on both. The proof of ECO 1's RTL against
+release 1.1 is undecided and stands in signoff/pending (Known weaknesses).
+The ECO has a sign-off configuration of its own,
+signoff/giewont_cet_eco1.toml, with the block's limits, a frozen table and
+the job's goals; `make signoff` runs the base and the ECO side by side.
+Timing, power and drop that touch the SRAMs rest on their typical-only views
+and the specification's power estimates, so they are estimates.
+signoff/pending holds the one open own check. The releases and their
+sign-off runs are named under "Release" below; what is known to be weak is
+listed at the end.
 
 ## RTL freeze
 
@@ -42,7 +43,9 @@ review of run P7 as its reason: in-range writes of the pass sequencer's gain
 table, and the two ECC register behaviours of the Interface Specification,
 section 4.2. The outline is set in the floorplan at the freeze figures and is
 a goal of the locked limits. Release 1.1 changed no RTL and no netlist of
-synthesis, only the layout after routing. The size at the freeze, after that
+synthesis, only the layout after routing. Release 1.2 changes the RTL only
+through eco/rtl.patch, applied to a copy under build/eco1; rtl/ stays that of
+release 1.1. The size at the freeze, after that
 change and in release 1.1 is listed in the following table.
 
 | Figure | Freeze (run P7) | Release 1.0 (run P8) | Release 1.1 (run P13) |
@@ -126,6 +129,47 @@ specification's SRAM estimates, as in run P8.
 | Outline, pin positions, LEF footprint | release 1.0 | unchanged, views rebuilt and committed | unchanged; the abstract adds the RVT implant layers to its obstructions | met |
 | Every other sign-off target | met | met | met (table above) | met |
 
+## Release 1.2: ECO 1, pilot gain read-back
+
+The receiver's firmware reads the gain of the latest data symbol's pilot
+solve for each antenna, to track residual frequency offset and phase noise.
+ECO 1 adds GAIN0 (0x034) and GAIN1 (0x038) to the register map of release
+1.1 without a new register: the read path takes the solver's own gain
+register, which now loads unity in the core reset and keeps its value
+through a flush solve (specification, section 11). The frozen design's RTL,
+testbench, model, constraints and stage scripts stay as they are, so `make`
+still rebuilds release 1.1, and the ECO is kept as follows.
+
+- eco/rtl.patch and eco/tb.patch change a copy of the RTL and testbench
+  under build/eco1/src, which eco/design.json names. The locked model needs
+  no change.
+- `make ECO=eco1` runs the ECO's stages on the base's routed database after
+  the threshold swap: the fill is removed (the frozen start), a patch that
+  scripts/eco1_patch.py writes from the start netlist adds 172 cells next to
+  the logic they serve, only the 345 nets that the patch touches are routed,
+  98 of them anew, and the fill returns.
+- The models of the patched placement are compared with the start's before
+  routing (`make ECO=eco1 eco1-check-preroute`), and the routed models with
+  release 1.0.
+- `make check-rtl-release` proves the patched RTL equal to release 1.1 with
+  words 13 and 14 sent to word 15, through one wrapper for both designs.
+
+The patch was made in nine tries (run P15, runs/p15_eco1_tries.rst), judged
+by the comparison of the timing models with release 1.0. The targets of the
+job are listed against run P13 in the following table.
+
+| Target | Release 1.1 (run P13) | Required | Release 1.2 (run P16) | State |
+|---|---|---|---|---|
+| Function | no read-back | GAIN0 and GAIN1 as the Interface Specification, section 4.2, says | bench runs gains and gains_cut pass on the RTL, the synthesized and the final netlist | met |
+| Base cells | | none moved or removed; tree, chains, ports, pins unchanged | sign-off frozen: placement, clock tree, ports, pins, pin order and outline kept; 172 cells added, none removed, resized or moved | met |
+| Setup at SS / hold at FF | +33.3 / +10.3 ps | no thinner than +33.3 / +10.0 ps | +33.3 / +10.1 ps | met |
+| Clock insertion and port arcs, SS and FF models | within 0.1 / 3.0 ps of release 1.0 | within 5 ps; APB setup arcs into `pclk` registers within 25 ps | worst +4.4 ps (an equalizer output's delay at SS); APB setup arcs +1.9 ps; insertion +0.1 ps (`clk`) and +2.1 ps (`pclk`); also before routing, on placement estimates, within 3.5 ps | met |
+| Outline, pin positions, LEF footprint | release 1.0 | unchanged | abstract equal to release 1.1's | met |
+| Standard-cell workload power | 21.19 mW | at most 21.3 mW | 21.19 mW (68.72 mW in all) | met |
+| Standard-cell leakage at SS, 100 C | 0.642 mW | at most 0.655 mW | 0.643 mW | met |
+| Cells added, nets rerouted | | recorded, with the synthesis of the patched RTL | 172 cells (no register), none removed, resized or moved; 345 nets routed by the route stage (98 anew), 886 changed by sign-off's count; the released OR of the decode stays without a load; the patched RTL synthesizes to 52,659 cells (sign-off size) | recorded |
+| Every other sign-off target | met | met | met in run P16 (`routing` in its second run); the proof against release 1.1 undecided | open |
+
 ## Hand-off views
 
 `make views` writes the GDS, LEF abstract, netlist, SPEF and timing models
@@ -142,6 +186,14 @@ shrinks by more than 5 ps, or if a clock's minimum period exceeds its
 period. doc/integration.rst describes the block for chip integration.
 
 ## Release
+
+Release 1.2 is declared by the commit that records run P16 (tag `v1.2`).
+It carries ECO 1 on the layout of release 1.1, its views in views/eco1/ and
+its figures in runs/signoff.csv, and leaves the base design, which still
+signs off as release 1.1, as it was. Its sign-off run is run P16 (`make
+signoff RECORD=1` on commit b3073c3). Its release run, `make signoff
+RELEASE=1` from a clean clone of that commit with an empty HOME, has not
+been made yet.
 
 Release 1.1 is commit 1370015 (tag `v1.1`), whose message declares it. It
 carries the recovered layout of run P13, its views and its figures in
@@ -226,6 +278,27 @@ checks.
   11,346 registers of `clk`; runs/p13_timing_paths.rst). The SRAMs' views
   are typical-only and ask for a flat 50 ps hold.
 
+- The proof of ECO 1's RTL against release 1.1 (`make ECO=eco1
+  check-rtl-release-eco1`) is undecided: both blocks of the proof wrapper
+  ended with no answer at 600 s and at 1800 s, with and without a stated
+  register relation, so the check fails and stands in signoff/pending.
+  Its failing case, a change of the flush condition outside the new
+  function, ends in a difference as it must. Sign-off's `equiv` and `rtl`
+  checks prove the patched layout equal to the patched RTL, and the
+  testbench of release 1.1 passes unchanged on it, but nothing proves the
+  patched RTL equal to release 1.1 outside the gain words. The register
+  block of the wrapper also sends the aliases of words 13 and 14 to word
+  15, and the solver block takes the two holds as independent inputs.
+- ECO 1 leaves the released OR of the address decode in place without a
+  load, as the patch removes no cell, and the `pclk` insertion of the
+  models moved by 2.1 ps, within the 5 ps allowed.
+- GAIN0 and GAIN1 take a data symbol's gain on the solver's rounding edge,
+  one running edge before the pass sequencer stores it, and a symbol cut
+  after its last pilot shows its gain although it is never output; a cut 1
+  to 15 edges after that pilot may do either (Interface Specification,
+  section 4.2). No sign-off mutant falls in the new logic; the bench's new
+  runs were seen to fail on hand-made mutants of it.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -239,14 +312,16 @@ checks.
 | scripts/ | the project's own checks: floorplan and scan targets, scan shift, scan capture, reset and counter wrap benches, SLVT share, bump model, model read-back, comparison of the models with release 1.0, timing record, power breakdown, pin tables |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface specification, design review, integration notes, power |
-| views/ | committed LEF abstract and SS and FF timing models (generated); release_1.0/ keeps the models of release 1.0 |
+| views/ | committed LEF abstract and SS and FF timing models (generated); eco1/ holds those of ECO 1, release_1.0/ the models of release 1.0 |
+| eco/ | ECO 1: patches of the RTL and testbench, the design file of the patched copy, the proof wrapper against release 1.1 |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Use
 
 The project needs the `signoff` command (the sign-off checks), the tools that
 tools/README.rst lists, and Verilator. `make ci` is the test command: it runs
-the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, then
+the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, the
+checks `lock`, `design` and `bench` of ECO 1, then
 the flow through placement with equivalence, the early sign-off on the placed
 DEF, the floorplan check, and the design's own checks with their failing
 cases, among them the proof of the RTL against release 1.0. `make signoff`
@@ -256,4 +331,7 @@ sign-off (`RECORD=1`
 records its figures in runs/signoff.csv, `RELEASE=1` adds the release
 bars), then the own checks on the routed netlist, the read-back of the
 timing models, their comparison with those of release 1.0 and the timing
-record. `make place` builds the placed design.
+record. The same command builds ECO 1 from the base's routed database and
+signs it off under signoff/giewont_cet_eco1.toml beside the base, with its
+own checks, model read-back and comparisons (`make ECO=eco1 TARGET` builds
+one target of the ECO). `make place` builds the placed design.
