@@ -52,7 +52,9 @@ RELEASE ?= 0
 #
 # The base (release 1.1) and ECO 1 are signed off by two chains side by
 # side. ECO 1 starts from the base's routed database, so the base layout is
-# built first.
+# built first. The two sign-off runs take turns under a lock: each one's
+# routing check holds about 23 GB, and in run P16, with both at once, the
+# memory killer stopped one of them. The rest of the chains overlaps.
 .PHONY: signoff base-signoff eco1-signoff signoff-run
 signoff:
 	$(MAKE) --no-print-directory gds
@@ -71,8 +73,10 @@ eco1-signoff:
 checks-final:
 	$(MAKE) --no-print-directory checks checks-fail SCAN_STAGE=6_final
 
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+
 signoff-run: gds $(if $(ECO),synth,power-sources)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	    $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 # ============================================================================

@@ -28,7 +28,8 @@ comparison with release 1.0 passed on both. The proof of ECO 1's RTL against
 release 1.1 is undecided and stands in signoff/pending (Known weaknesses).
 The ECO has a sign-off configuration of its own,
 signoff/giewont_cet_eco1.toml, with the block's limits, a frozen table and
-the job's goals; `make signoff` runs the base and the ECO side by side.
+the job's goals; `make signoff` runs the base and the ECO side by side, their two sign-off
+runs one after the other.
 Timing, power and drop that touch the SRAMs rest on their typical-only views
 and the specification's power estimates, so they are estimates.
 signoff/pending holds the one open own check. The releases and their
