@@ -18,9 +18,11 @@
 // The solver block joins pilot_solve and pass_seq as the top level does, with
 // the two holds as independent inputs. The gains reset to unity in ECO 1 and
 // have no reset in release 1.1, and ECO 1 does not load them for a flush
-// solve. The relation given to the checker states that the gains of the two
-// designs are equal whenever a finished solve is pending and is not a flush,
-// which is the only case in which pass_seq reads them.
+// solve, so the gains of the two designs are equal whenever a finished solve
+// is pending and is not a flush, which is the only case in which pass_seq
+// reads them. The proof that runs in sign-off finds that relation itself;
+// the earlier proof was given it in a relation file (Implementation tools,
+// section 3).
 
 // ============================================================================
 // Register block
