@@ -223,30 +223,79 @@ RTL_RELEASE_CHECK = \
 
 # Release 1.1 and the ECO's patched copy are each read with the one wrapper
 # file, whose two blocks hold the four changed modules, and each block is
-# proved equal at its ports from reset. The relation files in tools/ state
-# how the gain registers and the held request indexes are related; the
-# checker proves them before it uses them. The twin adds a change outside the
-# new function to the ECO's copy and passes only on exit 1 with a difference
-# at a corrected gain.
+# proved equal at its ports from reset.
+#
+# eqcheck ended undecided on both blocks (Implementation tools, section 3), so
+# Yosys and ABC stand in (tools/eco1_release_abc.sh): a miter of the two
+# designs, and ABC's dprove, which finds the relation between the gain
+# registers and the held request indexes itself. check-rtl-release-eco1 runs
+# that proof; its twin adds a change outside the new function to the ECO's
+# copy of each block and passes only when the proof finds a run in which the
+# ports differ (exit 1). The eqcheck proof with the relation files stays as
+# check-rtl-release-eco1-eqcheck, a listed miss in signoff/pending, outside
+# make signoff.
 ECO1_RELEASE_COMMIT := 1370015
 ECO1_WRAPPER        := eco/release_proof_wrapper.sv
 ECO1_RELEASE_BUILD  := $(CHECKS_BUILD)/eco1_release
 ECO1_RELEASE_BLOCKS := registers solver
-ECO1_RELEASE_INPUTS := $(ECO1_WRAPPER) tools/eco1_release_proof.sh tools/eco1_release_proof.yaml \
-    tools/proof_hints.py $(foreach block,$(ECO1_RELEASE_BLOCKS),tools/eco1_$(block).hints)
-ECO1_RELEASE_PROOF   = THREADS=$(THREADS) tools/eco1_release_proof.sh $(ECO1_RELEASE_COMMIT) $(ECO1_WRAPPER) \
-    release_proof_$(1) tools/eco1_$(1).hints $(2) $(3)
-ECO1_FLUSH_LEVEL    := $(CHECKS_BUILD)/eco1_flush_level
+ECO1_RELEASE_INPUTS := $(ECO1_WRAPPER) tools/eco1_release_abc.sh
+
+# Each block took 1 to 6 minutes on this machine; 30 minutes a block.
+ECO1_ABC_BUDGET_S   := 1800
+ECO1_ABC_PROOF       = ABC_BUDGET_S=$(ECO1_ABC_BUDGET_S) tools/eco1_release_abc.sh $(ECO1_RELEASE_COMMIT) \
+    $(ECO1_WRAPPER) release_proof_$(1) $(2) $(3)
+
+# A failing case for each block: a symbol's last beat counted under the
+# hold (solver block), and word 15, 0x03C, decoded (register block). The
+# flush request's level holding the gains (tests/cases/eco1_flush_level.patch)
+# shows first 80 cycles after reset (eqcheck's trace); ABC's dprove ended
+# undecided on it after 440 s and a PDR run found no trace in 1,100 s, so it
+# stays the failing case of the eqcheck proof.
+ECO1_RELEASE_FAILS  := solver:eco1_arrival_in_hold registers:eco1_word15_mapped
 
 ECO1_RELEASE_CHECK = \
     mkdir -p $(ECO1_RELEASE_BUILD); status=0; \
     for block in $(ECO1_RELEASE_BLOCKS); do \
         log=$(ECO1_RELEASE_BUILD)/$$block.log; \
-        if $(call ECO1_RELEASE_PROOF,$$block,$(ECO1_SOURCES),$(ECO1_RELEASE_BUILD)/$$block) > $$log 2>&1; then \
-            grep -h "eqcheck ended\|Verdict:" $$log; \
+        if $(call ECO1_ABC_PROOF,$$block,$(ECO1_SOURCES),$(ECO1_RELEASE_BUILD)/$$block) > $$log 2>&1; then \
+            grep -h "ABC ended\|^Networks" $$log; \
             echo "PASS  ECO 1 $$block block proved equal to release 1.1 from reset"; \
         else proof=$$?; cat $$log; \
             echo "FAIL  ECO 1 $$block block not proved equal to release 1.1 (exit $$proof)"; status=1; fi; \
+    done; \
+    exit $$status
+
+ECO1_RELEASE_FAILS_CHECK = \
+    status=0; \
+    for item in $(ECO1_RELEASE_FAILS); do \
+        block=$${item%%:*}; name=$${item\#*:}; work=$(CHECKS_BUILD)/$$name; \
+        rm -rf $$work && mkdir -p $$work && cp -r $(ECO1_SOURCES)/rtl $$work/rtl \
+            && patch -s -p1 -d $$work < tests/cases/$$name.patch || exit 1; \
+        $(call ECO1_ABC_PROOF,$$block,$$work,$$work/proof) > $$work.out 2>&1; proof=$$?; cat $$work.out; \
+        if [ $$proof -eq 1 ] && grep -q "was asserted in frame" $$work.out; then \
+            echo "PASS  ECO proof of the $$block block fails on $$name, as it must"; \
+        else echo "FAIL  ECO proof of the $$block block ended with $$proof on $$name, not with a difference"; \
+            status=1; fi; \
+    done; \
+    exit $$status
+
+# The eqcheck proof, kept as it ended: undecided on both blocks.
+ECO1_EQCHECK_INPUTS := $(ECO1_WRAPPER) tools/eco1_release_proof.sh tools/eco1_release_proof.yaml \
+    tools/proof_hints.py $(foreach block,$(ECO1_RELEASE_BLOCKS),tools/eco1_$(block).hints)
+ECO1_EQCHECK_PROOF   = THREADS=$(THREADS) tools/eco1_release_proof.sh $(ECO1_RELEASE_COMMIT) $(ECO1_WRAPPER) \
+    release_proof_$(1) tools/eco1_$(1).hints $(2) $(3)
+ECO1_EQCHECK_BUILD  := $(CHECKS_BUILD)/eco1_release_eqcheck
+ECO1_FLUSH_LEVEL    := $(CHECKS_BUILD)/eco1_flush_level
+
+ECO1_EQCHECK_CHECK = \
+    mkdir -p $(ECO1_EQCHECK_BUILD); status=0; \
+    for block in $(ECO1_RELEASE_BLOCKS); do \
+        log=$(ECO1_EQCHECK_BUILD)/$$block.log; \
+        if $(call ECO1_EQCHECK_PROOF,$$block,$(ECO1_SOURCES),$(ECO1_EQCHECK_BUILD)/$$block) > $$log 2>&1; then \
+            grep -h "eqcheck ended\|Verdict:" $$log; \
+            echo "PASS  ECO 1 $$block block proved equal to release 1.1 from reset by eqcheck"; \
+        else proof=$$?; cat $$log; \
+            echo "FAIL  ECO 1 $$block block not proved equal to release 1.1 by eqcheck (exit $$proof)"; status=1; fi; \
     done; \
     exit $$status
 
@@ -269,20 +318,29 @@ check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.pat
 	    echo "release proof fails on it, as it must"; \
 	else echo "release check ended with $$status, not with a difference on a hold"; false; fi
 
-# The ECO proof runs in make signoff, not in CI: each block takes its whole
-# budget when it ends undecided.
+# The ECO proof runs in make signoff, not in CI (about 8 minutes with its
+# failing cases).
 check-rtl-release-eco1: $(ECO1_RELEASE_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv
 	@$(ECO1_RELEASE_CHECK)
 
-check-rtl-release-eco1-fails: $(ECO1_RELEASE_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv tests/cases/eco1_flush_level.patch
+check-rtl-release-eco1-fails: $(ECO1_RELEASE_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv \
+    $(foreach item,$(ECO1_RELEASE_FAILS),tests/cases/$(lastword $(subst :, ,$(item))).patch)
+	@$(ECO1_RELEASE_FAILS_CHECK)
+
+.PHONY: check-rtl-release-eco1-eqcheck check-rtl-release-eco1-eqcheck-fails
+check-rtl-release-eco1-eqcheck: $(ECO1_EQCHECK_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv
+	@$(ECO1_EQCHECK_CHECK)
+
+check-rtl-release-eco1-eqcheck-fails: $(ECO1_EQCHECK_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv \
+    tests/cases/eco1_flush_level.patch
 	rm -rf $(ECO1_FLUSH_LEVEL) && mkdir -p $(ECO1_FLUSH_LEVEL)
 	cp -r $(ECO1_SOURCES)/rtl $(ECO1_FLUSH_LEVEL)/rtl
 	patch -s -p1 -d $(ECO1_FLUSH_LEVEL) < tests/cases/eco1_flush_level.patch
-	@$(call ECO1_RELEASE_PROOF,solver,$(ECO1_FLUSH_LEVEL),$(ECO1_FLUSH_LEVEL)/work) > $(ECO1_FLUSH_LEVEL).out 2>&1; \
+	@$(call ECO1_EQCHECK_PROOF,solver,$(ECO1_FLUSH_LEVEL),$(ECO1_FLUSH_LEVEL)/work) > $(ECO1_FLUSH_LEVEL).out 2>&1; \
 	status=$$?; cat $(ECO1_FLUSH_LEVEL).out; \
 	if [ $$status -eq 1 ] && grep -qE "Found difference for PO: [ou]_gain" $(ECO1_FLUSH_LEVEL).out; then \
-	    echo "ECO proof fails on it, as it must"; \
-	else echo "ECO proof ended with $$status, not with a difference at a corrected gain"; false; fi
+	    echo "ECO proof by eqcheck fails on it, as it must"; \
+	else echo "ECO proof by eqcheck ended with $$status, not with a difference at a corrected gain"; false; fi
 
 # ----------------------------------------------------------------------------
 # Cycle timing rules of the testbench
