@@ -130,10 +130,11 @@ E3    Editing rtl/, tb/ and model/ in place and adding a      RTL, testbench and
       frozen table to the block's configuration lays the      applied to a copy under build/eco1; the base still signs     CI; ``make signoff`` runs both
       new RTL out from scratch, and the locked testbench      off; the ECO has its own configuration with the locked
       fails the lock.                                         limits, the frozen table and its goals.
-E4    A proof against release 1.1 cannot express "no access   One committed proof wrapper for both designs maps words      ``make ECO=eco1 check-rtl-release-eco1`` in run
-      to 0x034 or 0x038" through held inputs, and modules     13 and 14 (and their aliases) to word 15, in two blocks      P16: undecided at 600 s and 1800 s, listed in
-      whose ports differ cannot be compared.                  with free gain inputs; its runs were timed before its        signoff/pending; its failing case outside the
-                                                              budget was set.                                              new function ends in a difference
+E4    A proof against release 1.1 cannot express "no access   One committed proof wrapper for both designs maps words      ``make ECO=eco1 check-rtl-release-eco1`` (Yosys
+      to 0x034 or 0x038" through held inputs, and modules     13 and 14 (and their aliases) to word 15, in two blocks      and ABC) proves both blocks, and its two failing
+      whose ports differ cannot be compared.                  with free gain inputs; its runs were timed before its        cases outside the new function end in a trace;
+                                                              budget was set.                                              the equivalence checker's proof was undecided
+                                                                                                                           in run P16 and is a listed miss
 E5    A symbol cut by TONE_CUT after some pilots starts a     A flush solve leaves GAIN0 and GAIN1 unchanged, and the      testbench case that reads both registers after
       flush solve, and a register loaded on every solve       proof states the case.                                       a cut symbol (``gains`` run)
       would return a gain that no data symbol used.

@@ -652,9 +652,11 @@ their delays.
 
 The testbench of release 1.1 runs with a patch that adds the read-back cases,
 and the equivalence proof of the patched RTL against release 1.1 maps words
-13 and 14 to the unmapped word 15 in both designs. That proof is still
-undecided (run P16), and sign-off's equivalence checks prove the patched
-layout equal to the patched RTL. The ECO has its own
+13 and 14 to the unmapped word 15 in both designs. The equivalence checker
+left that proof undecided (run P16); a miter of the two designs, proved with
+Yosys and ABC, decides it for both blocks of the wrapper, with unknown
+initial values taken as 0 in both. Sign-off's equivalence checks prove the
+patched layout equal to the patched RTL. The ECO has its own
 sign-off configuration with the block's limits, a frozen table that holds the
 placement, clock tree, ports, pins and outline to the start, and its own
 goals.

@@ -25,7 +25,8 @@ figures equal to run P13's, and ECO 1 passed 29 checks with its own goals,
 killer stopped in that run, passed when run alone
 (runs/p16_release_1_2.rst). Every own check, the model read-back and the
 comparison with release 1.0 passed on both. The proof of ECO 1's RTL against
-release 1.1 is undecided and stands in signoff/pending (Known weaknesses).
+release 1.1 was undecided by the equivalence checker, a miss listed in
+signoff/pending; Yosys and ABC stand in and prove it (Known weaknesses).
 The ECO has a sign-off configuration of its own,
 signoff/giewont_cet_eco1.toml, with the block's limits, a frozen table and
 the job's goals; `make signoff` runs the base and the ECO side by side, their two sign-off
@@ -169,7 +170,7 @@ job are listed against run P13 in the following table.
 | Standard-cell workload power | 21.19 mW | at most 21.3 mW | 21.19 mW (68.72 mW in all) | met |
 | Standard-cell leakage at SS, 100 C | 0.642 mW | at most 0.655 mW | 0.643 mW | met |
 | Cells added, nets rerouted | | recorded, with the synthesis of the patched RTL | 172 cells (no register), none removed, resized or moved; 345 nets routed by the route stage (98 anew), 886 changed by sign-off's count; the released OR of the decode stays without a load; the patched RTL synthesizes to 52,659 cells (sign-off size) | recorded |
-| Every other sign-off target | met | met | met in run P16 (`routing` in its second run); the proof against release 1.1 undecided | open |
+| Every other sign-off target | met | met | met in run P16 (`routing` in its second run); the proof against release 1.1, undecided by the equivalence checker in run P16, proved by Yosys and ABC standing in (Implementation tools, section 3) | met |
 
 ## Hand-off views
 
@@ -279,17 +280,21 @@ checks.
   11,346 registers of `clk`; runs/p13_timing_paths.rst). The SRAMs' views
   are typical-only and ask for a flat 50 ps hold.
 
-- The proof of ECO 1's RTL against release 1.1 (`make ECO=eco1
-  check-rtl-release-eco1`) is undecided: both blocks of the proof wrapper
-  ended with no answer at 600 s and at 1800 s, with and without a stated
-  register relation, so the check fails and stands in signoff/pending.
-  Its failing case, a change of the flush condition outside the new
-  function, ends in a difference as it must. Sign-off's `equiv` and `rtl`
-  checks prove the patched layout equal to the patched RTL, and the
-  testbench of release 1.1 passes unchanged on it, but nothing proves the
-  patched RTL equal to release 1.1 outside the gain words. The register
-  block of the wrapper also sends the aliases of words 13 and 14 to word
-  15, and the solver block takes the two holds as independent inputs.
+- The equivalence checker did not decide the proof of ECO 1's RTL against
+  release 1.1: both blocks of the proof wrapper ended with no answer at 600
+  s and at 1800 s, with and without a stated register relation. That proof
+  stays as `make ECO=eco1 check-rtl-release-eco1-eqcheck`, a listed miss in
+  signoff/pending, with its failing case (a change of the flush condition,
+  which it finds). Yosys and ABC stand in: `make ECO=eco1
+  check-rtl-release-eco1` joins the two designs of each block in a miter and
+  ABC's dprove proves it (register block 59 s, solver block 356 s), and its
+  failing cases (word 15 decoded, a last beat counted under the hold) end in
+  a trace. The stand-in proves less than was asked: unknown initial values
+  are 0 in both designs, not any equal pair, and it cannot reach the
+  flush-condition case, which shows 80 cycles after reset (Implementation
+  tools, section 3). The register block of the wrapper also sends the
+  aliases of words 13 and 14 to word 15, and the solver block takes the two
+  holds as independent inputs.
 - ECO 1 leaves the released OR of the address decode in place without a
   load, as the patch removes no cell, and the `pclk` insertion of the
   models moved by 2.1 ps, within the 5 ps allowed.
