@@ -27,6 +27,7 @@ P13    7d60212     GDS           53,227          +33.3     0         +10.3    0 
 P14    1370015     GDS           53,227          +33.3     0         +10.3    0         0      10,182          56.5%   p14_release_1_1.rst
 P15    2eb6515     ECO, tries    52,659          +26.5     0         +10.3    0         0      n/r             n/r     p15_eco1_tries.rst
 P16    b3073c3     ECO GDS       52,659          +33.3     0         +10.1    0         0      10,200          56.6%   p16_release_1_2.rst
+P17    787587d     ECO GDS       52,659          +33.3     0         +10.1    0         0      10,200          56.6%   p17_release_1_2.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -44,7 +45,8 @@ run P14, the release run from a clean clone, rebuilt it unchanged. The
 timing record of those runs left the RVT cells of the threshold swap
 untimed; p13_timing_paths.rst gives the corrected record of that layout.
 Run P15 made the patch of ECO 1 on that layout in nine tries, whose setup
-and hold are the stages' own figures, and run P16 signed off release 1.2;
+and hold are the stages' own figures, run P16 signed off release 1.2, and
+run P17, its release run from a clean clone, rebuilt both layouts unchanged;
 their synthesis figure is that of the patched RTL, which only sign-off's
 equivalence checks use, as the ECO keeps the netlist of release 1.1 and adds
 172 cells to it.

@@ -13,20 +13,22 @@ equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 
 The picture is made by `make picture PICTURE_DEF=build/eco1/6_final.def` from the final DEF of release 1.2 (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: release 1.2 (ECO 1) signed off in run P16 (commit b3073c3), with
-one own check open; its release run is still to be made.** Release 1.2 adds
-the pilot gain read-back registers GAIN0 and GAIN1 (Interface Specification,
-section 4.2) as a functional ECO on the routed layout of release 1.1: 172
-cells are added in free sites, no base cell moves, and the outline, pins,
-clock tree, scan chains and timing models of release 1.0 are kept. In run
-P16, `make signoff RECORD=1`, the base ended in SIGNOFF PASS with its
-figures equal to run P13's, and ECO 1 passed 29 checks with its own goals,
-`frozen` among them; its `routing` check, whose tool the machine's memory
-killer stopped in that run, passed when run alone
-(runs/p16_release_1_2.rst). Every own check, the model read-back and the
-comparison with release 1.0 passed on both. The proof of ECO 1's RTL against
-release 1.1 was undecided by the equivalence checker, a miss listed in
-signoff/pending; Yosys and ABC stand in and prove it (Known weaknesses).
+**Status: release 1.2 (ECO 1) is signed off: its release run, run P17
+(`make signoff RELEASE=1` from a clean clone of commit 787587d), ended in
+SIGNOFF PASS for both configurations and make ended with exit 0; one own
+check is a listed miss.** Release 1.2 adds the pilot gain read-back
+registers GAIN0 and GAIN1 (Interface Specification, section 4.2) as a
+functional ECO on the routed layout of release 1.1: 172 cells are added in
+free sites, no base cell moves, and the outline, pins, clock tree, scan
+chains and timing models of release 1.0 are kept. In run P17 the base
+passed 30 checks with its figures equal to run P13's, and ECO 1 passed 31,
+`frozen` and `record` among them, with its figures equal to run P16's
+(runs/p17_release_1_2.rst). Every own check, the model read-back, the
+comparison with release 1.0, the timing record and the proof of ECO 1's RTL
+against release 1.1 passed after them. That proof is made by Yosys and ABC
+standing in for the equivalence checker, whose own proof was undecided and
+is the miss listed in signoff/pending (Known weaknesses). Run P16, `make
+signoff RECORD=1` on commit b3073c3, recorded the ECO's figures first.
 The ECO has a sign-off configuration of its own,
 signoff/giewont_cet_eco1.toml, with the block's limits, a frozen table and
 the job's goals; `make signoff` runs the base and the ECO side by side, their two sign-off
@@ -153,14 +155,16 @@ still rebuilds release 1.1, and the ECO is kept as follows.
 - The models of the patched placement are compared with the start's before
   routing (`make ECO=eco1 eco1-check-preroute`), and the routed models with
   release 1.0.
-- `make check-rtl-release` proves the patched RTL equal to release 1.1 with
-  words 13 and 14 sent to word 15, through one wrapper for both designs.
+- `make ECO=eco1 check-rtl-release-eco1` proves the patched RTL equal to
+  release 1.1 with words 13 and 14 sent to word 15, through one wrapper for
+  both designs; Yosys and ABC prove it, standing in for the equivalence
+  checker, which left it undecided.
 
 The patch was made in nine tries (run P15, runs/p15_eco1_tries.rst), judged
 by the comparison of the timing models with release 1.0. The targets of the
 job are listed against run P13 in the following table.
 
-| Target | Release 1.1 (run P13) | Required | Release 1.2 (run P16) | State |
+| Target | Release 1.1 (run P13) | Required | Release 1.2 (runs P16 and P17) | State |
 |---|---|---|---|---|
 | Function | no read-back | GAIN0 and GAIN1 as the Interface Specification, section 4.2, says | bench runs gains and gains_cut pass on the RTL, the synthesized and the final netlist | met |
 | Base cells | | none moved or removed; tree, chains, ports, pins unchanged | sign-off frozen: placement, clock tree, ports, pins, pin order and outline kept; 172 cells added, none removed, resized or moved | met |
@@ -170,7 +174,7 @@ job are listed against run P13 in the following table.
 | Standard-cell workload power | 21.19 mW | at most 21.3 mW | 21.19 mW (68.72 mW in all) | met |
 | Standard-cell leakage at SS, 100 C | 0.642 mW | at most 0.655 mW | 0.643 mW | met |
 | Cells added, nets rerouted | | recorded, with the synthesis of the patched RTL | 172 cells (no register), none removed, resized or moved; 345 nets routed by the route stage (98 anew), 886 changed by sign-off's count; the released OR of the decode stays without a load; the patched RTL synthesizes to 52,659 cells (sign-off size) | recorded |
-| Every other sign-off target | met | met | met in run P16 (`routing` in its second run); the proof against release 1.1, undecided by the equivalence checker in run P16, proved by Yosys and ABC standing in (Implementation tools, section 3) | met |
+| Every other sign-off target | met | met | met in run P17, the release run (in run P16 `routing` passed in a second run); the proof against release 1.1, undecided by the equivalence checker in run P16, proved by Yosys and ABC standing in, in run P17 (Implementation tools, section 3) | met |
 
 ## Hand-off views
 
@@ -189,13 +193,17 @@ period. doc/integration.rst describes the block for chip integration.
 
 ## Release
 
-Release 1.2 is declared by the commit that records run P16 (tag `v1.2`).
-It carries ECO 1 on the layout of release 1.1, its views in views/eco1/ and
-its figures in runs/signoff.csv, and leaves the base design, which still
-signs off as release 1.1, as it was. Its sign-off run is run P16 (`make
-signoff RECORD=1` on commit b3073c3). Its release run, `make signoff
-RELEASE=1` from a clean clone of that commit with an empty HOME, has not
-been made yet.
+Release 1.2 is commit 787587d (tag `v1.2`), whose message declares it. It
+carries ECO 1 on the layout of release 1.1, its views in views/eco1/ and its
+figures in runs/signoff.csv, and leaves the base design, which still signs
+off as release 1.1, as it was. Its release run is run P17: `make signoff
+RELEASE=1` from a clean clone of that commit with an empty HOME ended in
+SIGNOFF PASS with the release bars for the base (30 checks passed) and for
+ECO 1 (31 passed), each `record` check finding every figure within 2% of
+runs/signoff.csv, and every own check, read-back, comparison, timing record
+and the proof against release 1.1 passed after them (exit 0, 2 h 47 min;
+runs/p17_release_1_2.rst). CI passed on the same commit. Run P16 (`make
+signoff RECORD=1` on commit b3073c3) recorded the ECO's figures.
 
 Release 1.1 is commit 1370015 (tag `v1.1`), whose message declares it. It
 carries the recovered layout of run P13, its views and its figures in
@@ -287,7 +295,7 @@ checks.
   signoff/pending, with its failing case (a change of the flush condition,
   which it finds). Yosys and ABC stand in: `make ECO=eco1
   check-rtl-release-eco1` joins the two designs of each block in a miter and
-  ABC's dprove proves it (register block 59 s, solver block 356 s), and its
+  ABC's dprove proves it (in run P17: register block 54 s, solver block 360 s), and its
   failing cases (word 15 decoded, a last beat counted under the hold) end in
   a trace. The stand-in proves less than was asked: unknown initial values
   are 0 in both designs, not any equal pair, and it cannot reach the
