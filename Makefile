@@ -10,6 +10,7 @@ THREADS ?= 4
 all: place
 
 include tools/eco1.mk
+include tools/grade.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
@@ -46,19 +47,23 @@ ci:
 # come first because sign-off compares the committed ones with them. Make
 # stops at the first part that fails; make -k goes on with the other parts
 # and still fails.
-RECORD  ?= 0
+#
+# RECORD names the configurations whose figures the run writes into
+# runs/signoff.csv (for example RECORD=giewont_cet_1200); the others compare
+# theirs with it. RELEASE=1 applies the release bars to every configuration.
+RECORD  ?=
 RELEASE ?= 0
 
-#
-# The base (release 1.1) and ECO 1 are signed off by two chains side by
-# side. ECO 1 starts from the base's routed database, so the base layout is
-# built first. The two sign-off runs take turns under a lock: each one's
-# routing check holds about 23 GB, and in run P16, with both at once, the
-# memory killer stopped one of them. The rest of the chains overlaps.
-.PHONY: signoff base-signoff eco1-signoff signoff-run
+# The base (release 1.1), ECO 1 and the speed grade are signed off by three
+# chains side by side. ECO 1 starts from the base's routed database, so the
+# base layout is built first; the grade has a layout of its own. The
+# sign-off runs take turns under a lock: each one's routing check holds
+# about 23 GB, and in run P16, with two at once, the memory killer stopped
+# one of them. The rest of the chains overlaps.
+.PHONY: signoff base-signoff eco1-signoff grade-layout grade-signoff signoff-run
 signoff:
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory -j 2 base-signoff eco1-signoff
+	$(MAKE) --no-print-directory -j 2 gds grade-layout
+	$(MAKE) --no-print-directory -j 3 base-signoff eco1-signoff grade-signoff
 
 base-signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails \
     .WAIT check-views-release .WAIT check-views-release-fails .WAIT timing-record
@@ -69,15 +74,24 @@ eco1-signoff:
 	$(MAKE) --no-print-directory ECO=eco1 SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff_eco1 \
 	    SIGNOFF_JOBS=$(SIGNOFF_JOBS) eco1-chain
 
+grade-layout:
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory GRADE=1200 gds
+
+grade-signoff:
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory GRADE=1200 SIGNOFF_JOBS=$(SIGNOFF_JOBS) grade-chain
+
 .PHONY: checks-final
 checks-final:
 	$(MAKE) --no-print-directory checks checks-fail SCAN_STAGE=6_final
 
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
+SIGNOFF_NAME ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 signoff-run: gds $(if $(ECO),synth,power-sources)
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
-	    $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
+	    $(if $(filter $(SIGNOFF_NAME),$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 # ============================================================================
 # Layout picture for the README

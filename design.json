@@ -88,6 +88,7 @@
   "flow": {
     "config": "flow/flow.tcl",
     "sdc": [
+      "constraints/clock_1060.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -7,7 +7,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clk_period  943
+# The core period comes from the configuration's clock file, read first.
+set clk_period  $::clk_period
 set pclk_period 8000
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
@@ -114,12 +115,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 
 # APB requests reach the core through two-flop synchronizers with address and
 # data held stable, so these paths need only arrive within one core period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core acknowledges and read data return through the same handshake, held
 # stable until the APB side has synchronized the acknowledge.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

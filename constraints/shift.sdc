@@ -9,6 +9,10 @@
 
 set shift_period 5000
 
+# The crossings keep the core period of the configuration's clock file,
+# read first.
+set clk_period $::clk_period
+
 create_clock -name clk  -period $shift_period [get_ports clk]
 create_clock -name pclk -period $shift_period [get_ports pclk]
 
@@ -81,11 +85,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 
 # The shift clocks come from one tester but are timed apart, as in mission
 # mode, so a crossing outside the chains needs only one core period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core to APB crossings, bounded the same way.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -30,11 +30,6 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 
-# Skew is bounded below the 40 ps target, to leave room for routing.
-set clock_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set root_buffer    BUFx12_ASAP7_75t_L
-set max_skew       15
-
 # The trunk rule doubles the spacing only: M4 to M7 have no width between
 # one and five times their least in their width tables.
 create_ndr -name clock_trunk -width *1 -spacing *2

@@ -22,24 +22,17 @@ report_corner_slack {SS FF}
 
 # scan_en is constant in both modes' constraints, so its tree has no slew
 # for the timer, yet sign-off holds it to the slew limit. The repair runs with
-# the constant lifted, and keeps a margin for the routes to come.
-set slew_margin 20
-
+# the constant lifted.
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin $slew_margin
+repair_design -case_ports -slew_margin $tree_slew_margin
 read_built_constraints
 
 # ----------------------------------------------------------------------------
 # Setup, then hold at SS and FF
 # ----------------------------------------------------------------------------
 
-# Hold keeps a few ps in hand for the difference between estimated and
-# extracted wires.
-set setup_margin 0
-set hold_margin  5
-
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -50,14 +50,12 @@ proc cell_places {} {
     return $places
 }
 
-set hold_margin 5
-
 remove_fillers
 set before [cell_places]
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
 # Nets on new, resized or moved cells lose their wires and are routed again.

@@ -10,6 +10,11 @@ set lef_dir   $platform/lef
 
 set_thread_count $::env(THREADS)
 
+# Core clock period, which the constraints read, and the stage settings of
+# the configuration
+source $::env(CLOCK_SDC)
+source $::env(FLOW_SETTINGS)
+
 # ----------------------------------------------------------------------------
 # Views at SS
 # ----------------------------------------------------------------------------
@@ -74,10 +79,6 @@ proc corner_liberty_files {corner {with_rvt 1}} {
 set liberty_files [corner_liberty_files SS 0]
 
 set constraints constraints/func.sdc
-
-# Repair takes LVT and SLVT, never tiny or RVT cells; scan flops come only
-# from the flop swap.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* SDFL* ICG*}
 
 # ----------------------------------------------------------------------------
 # Layers and rows

@@ -5,10 +5,6 @@
 source flow/flow.tcl
 load_stage 2_5_scan_swap
 
-# The macros take most of the core, so the logic gets a target well above
-# its share of the free rows and stays close to its pins.
-set placement_density 0.60
-
 global_placement -timing_driven -density $placement_density
 
 estimate_parasitics -placement

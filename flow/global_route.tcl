@@ -46,18 +46,14 @@ estimate_parasitics -global_routing
 puts "Before repair"
 report_corner_slack {SS FF}
 
-set setup_margin 0
-set hold_margin  5
-set slew_margin  10
-
 # Repair moves and adds cells, so their routes are updated at its end. The
 # scan_en tree is repaired with its constant lifted, as after the clock tree.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin $slew_margin
+repair_design -case_ports -slew_margin $route_slew_margin
 read_built_constraints
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt

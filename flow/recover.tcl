@@ -216,11 +216,8 @@ dict for {candidate count} $tree_resized {
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired to 10 ps, which flat timing in the chip takes from the
-# block. Port paths are left as they are, because the chip is timed on the
+# Port paths are left as they are, because the chip is timed on the
 # released models' port arcs, and a hold buffer there lengthens a setup arc.
-set hold_margin 10
-
 foreach inst [dict values $port_cells] {
     $inst setDoNotTouch 1
 }
@@ -235,7 +232,7 @@ set setup_margin $setup_before
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $recover_hold_margin
 detailed_placement
 
 foreach inst [dict values $port_cells] {

@@ -87,10 +87,8 @@ proc swap_holds {inst floor} {
     if {min([worst_setup_slack $inst], [worst_driver_slack $inst]) < $floor} {
         return 0
     }
-    expr {![is_register $inst] || [worst_hold_slack $inst] >= $::hold_floor}
+    expr {![is_register $inst] || [worst_hold_slack $inst] >= $::swap_hold_floor}
 }
-
-set hold_floor 10.0
 
 lassign [port_paths] port_cells port_nets port_registers
 puts "Cells and registers on port paths, kept: [dict size $port_cells], [dict size $port_registers]"
@@ -135,8 +133,9 @@ proc swap_threshold {from to floor} {
     puts "Cells swapped from $from to $to with $floor ps of setup slack or more: $swapped of [llength $candidates]"
 }
 
-swap_threshold SL L  40.0
-swap_threshold L  R 100.0
+foreach {from to floor} $swap_floors {
+    swap_threshold $from $to $floor
+}
 
 puts "After the swap"
 report_corner_slack {SS FF}

@@ -2,12 +2,14 @@
 // xcheck_tb.sv  No unknown control output after reset
 // ============================================================================
 
-module xcheck_tb;
+// The core period is given by the run, from the configuration's design file.
+module xcheck_tb #(
+  parameter realtime CLK_PERIOD = 0.943
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CLK_PERIOD    = 0.943;
   localparam realtime PCLK_PERIOD   = 8.0;
   localparam int      RESET_CYCLES  = 4;
   localparam int      SAMPLE_CYCLES = 300;

@@ -16,11 +16,11 @@ gds   = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/clock_1060.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/clock_1060.sdc", "constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -27,11 +27,11 @@ reason = "ECO 1 adds its cells in free sites of the routed layout of release 1.1
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/clock_1060.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/clock_1060.sdc", "constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
