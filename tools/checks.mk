@@ -5,14 +5,15 @@
 FLOW_BUILD   ?= $(BUILD)/flow
 FLOW_HOME    ?= /opt/orfs/flow
 CHECKS_BUILD ?= $(BUILD)/checks
-CHECKS_ENV    = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+CHECKS_ENV    = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+    CLOCK_SDC=$(CLOCK_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 PLACED_NETLIST := $(FLOW_BUILD)/3_3_place.v
 SCAN_STAGE     ?= 3_3_place
 SCAN_NETLIST   := $(FLOW_BUILD)/$(SCAN_STAGE).v
 PLACED_DEF     := $(FLOW_BUILD)/3_3_place.def
 CHAIN_REPORT   ?= $(FLOW_BUILD)/scan_chains.rpt
-POWER_SOURCES  := signoff/power_sources.toml
+POWER_SOURCES  ?= signoff/power_sources.toml
 
 # Each check passes alone; its -fails twin runs it on a broken input from
 # tests/cases/ and passes only if the check fails there for that reason.
@@ -92,7 +93,7 @@ check-capture-fails: $(FLOW_BUILD)/$(SCAN_STAGE).odb $(CAPTURE_TRACED:.v=.odb) $
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_ROOT   ?= .
-RESET_X    = THREADS=$(THREADS) tools/reset_xcheck.sh $(1) $(CELL_MODELS) $(2)
+RESET_X    = THREADS=$(THREADS) DESIGN_FILE=$(DESIGN_FILE) tools/reset_xcheck.sh $(1) $(CELL_MODELS) $(2)
 UNRESET    := $(CHECKS_BUILD)/unreset_eq_valid
 
 .PHONY: check-reset check-reset-fails
@@ -392,14 +393,19 @@ check-lanes4-fails: $(RTL_FILES) $(CELL_MODELS) tests/cases/lanes4_group_early.p
 LAYOUT_CHECK = $(CHECKS_ENV) CHECK_DEF=$(2) $(4) openroad -exit -no_init $(1) > $(3) 2>&1; \
     status=$$?; grep -E "^(PASS|FAIL|NOTE|\[ERROR|Error)" $(3); exit $$status
 
-.PHONY: check-slvt check-slvt-fails
-check-slvt: $(FLOW_BUILD)/3_3_place.odb
-	@mkdir -p $(CHECKS_BUILD)
-	@$(call LAYOUT_CHECK,scripts/check_slvt.tcl,$(PLACED_DEF),$(CHECKS_BUILD)/slvt.log)
+# The placed layout by default; the speed grade judges its final one, since
+# the tree, route and recovery repairs may add SLVT after placement.
+SLVT_STAGE ?= 3_3_place
+SLVT_DEF   := $(FLOW_BUILD)/$(SLVT_STAGE).def
 
-check-slvt-fails: $(FLOW_BUILD)/3_3_place.odb
+.PHONY: check-slvt check-slvt-fails
+check-slvt: $(FLOW_BUILD)/$(SLVT_STAGE).odb
 	@mkdir -p $(CHECKS_BUILD)
-	python3 tests/cases/slvt_heavy.py $(PLACED_DEF) $(CHECKS_BUILD)/slvt_heavy.def
+	@$(call LAYOUT_CHECK,scripts/check_slvt.tcl,$(SLVT_DEF),$(CHECKS_BUILD)/slvt.log)
+
+check-slvt-fails: $(FLOW_BUILD)/$(SLVT_STAGE).odb
+	@mkdir -p $(CHECKS_BUILD)
+	python3 tests/cases/slvt_heavy.py $(SLVT_DEF) $(CHECKS_BUILD)/slvt_heavy.def
 	@$(call EXPECT_FAIL,$(call LAYOUT_CHECK,scripts/check_slvt.tcl,$(CHECKS_BUILD)/slvt_heavy.def,$(CHECKS_BUILD)/slvt_heavy.log), \
 	    $(CHECKS_BUILD)/slvt_heavy.out,SLVT check,^FAIL)
 

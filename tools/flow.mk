@@ -7,7 +7,11 @@ DESIGN_FILE ?= design.json
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 FLOW_HOME  ?= /opt/orfs/flow
 LAYPNR     := laypnr --no-guess
-LAYOUT_ENV  = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(ECO_ENV)
+CLOCK_SDC     ?= constraints/clock_1060.sdc
+FLOW_SETTINGS ?= flow/settings_1060.tcl
+CONFIG_FILES   = $(CLOCK_SDC) $(FLOW_SETTINGS)
+LAYOUT_ENV     = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+    CLOCK_SDC=$(CLOCK_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS) $(ECO_ENV)
 
 export FLOW_HOME
 
@@ -45,11 +49,12 @@ synth: $(SYNTH_NETLIST)
 
 # gatesyn ties the test enable of the clock gates it infers low, so each is
 # moved to scan_en before the layout, or scan shift would stop their clocks.
-$(eval $(call step_inputs,synth,tools/synth.tcl tools/gate_test_enable.py constraints/func.sdc $(DESIGN_FILE) $(RTL_FILES)))
+$(eval $(call step_inputs,synth,tools/synth.tcl tools/gate_test_enable.py constraints/func.sdc $(CONFIG_FILES) \
+    $(DESIGN_FILE) $(RTL_FILES)))
 
 $(SYNTH_NETLIST): $(call redo_if_changed,synth)
 	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR)/gatesyn.v $(SYNTH_DIR) constraints/func.sdc $(THREADS) \
+	CLOCK_SDC=$(CLOCK_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS) gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR)/gatesyn.v $(SYNTH_DIR) constraints/func.sdc $(THREADS) \
 	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	python3 tools/gate_test_enable.py $(SYNTH_DIR)/gatesyn.v $@ scan_en
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -93,7 +98,7 @@ STAGE_HOOK ?= tools/stage.tcl
 
 define layout_stage
 $(call step_inputs,$(call stage_name,$(1)),flow/$(call stage_script,$(1)).tcl flow/flow.tcl $(STAGE_HOOK) \
-    constraints/func.sdc $(call stage_input,$(call stage_previous,$(1))) $($(call stage_name,$(1))_extra),$(call stage_previous,$(1)))
+    constraints/func.sdc $(CONFIG_FILES) $(call stage_input,$(call stage_previous,$(1))) $($(call stage_name,$(1))_extra),$(call stage_previous,$(1)))
 
 $(FLOW_BUILD)/$(call stage_name,$(1)).odb: $$(call redo_if_changed,$(call stage_name,$(1))) \
         | $(call stage_input,$(call stage_previous,$(1)))

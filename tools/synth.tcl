@@ -28,12 +28,9 @@ read_liberty $lib_dir/fakeram7_256x256.lib \
              $lib_dir/fakeram7_2048x39.lib \
              $lib_dir/fakeram7_64x256.lib
 
-# DFFHQx4 has no scan twin, so flops map to DFFHQN and the flow swaps them to
-# SDFHx1. Scan flops come only from the flow, clock gates only from the RTL
-# and the gating below, and SLVT only from the layout's repair, which uses it
-# sparingly.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICGx2* ICGx3* ICGx4*
-              ICGx5* ICGx6* ICGx8* *_ASAP7_75t_SL}
+# Cells left out by the configuration's settings
+source $::env(FLOW_SETTINGS)
+set_dont_use $synth_dont_use
 
 # ----------------------------------------------------------------------------
 # Design
@@ -54,6 +51,8 @@ set_design_rules -same_polarity
 # flow's recipe moves to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
+# The core period of the configuration comes first; the constraints read it.
+source $::env(CLOCK_SDC)
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,7 @@ views-commit: views
 
 # The SS session also writes the abstract and the constraints.
 define corner_views
-$(call step_inputs,views_$(1),flow/views.tcl flow/flow.tcl constraints/views.sdc constraints/func.sdc \
+$(call step_inputs,views_$(1),flow/views.tcl flow/flow.tcl constraints/views.sdc constraints/func.sdc $(CONFIG_FILES) \
     $(FLOW_BUILD)/6_final.odb,6_final)
 
 $(HANDOFF_DIR)/$(TOP)_$(1).lib: $$(call redo_if_changed,views_$(1)) | $(FLOW_BUILD)/6_final.odb
@@ -68,7 +68,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(call redo_if_changed,handoff_files) | $(FLOW_BUILD)
 MODELS_BUILD ?= $(BUILD)/models
 
 $(MODELS_BUILD)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(FLOW_BUILD)/6_final.odb scripts/port_slack.tcl \
-        flow/flow.tcl constraints/func.sdc
+        flow/flow.tcl constraints/func.sdc $(CONFIG_FILES)
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) MODEL_CORNER=$* FLAT_NETLIST=$(FLOW_BUILD)/6_final.v FLAT_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
 	    SLACK_FILE=$@.part openroad -no_splash -no_init -exit scripts/port_slack.tcl > $(MODELS_BUILD)/flat_$*.log 2>&1 \
@@ -107,10 +107,11 @@ check-models-fails: $(MODELS_BUILD)/flat_FF.tsv
 # minimum period and pulse width are held to its period instead.
 VIEWS_RELEASE := views/release_1.0
 VIEW_LIMIT    := 5
+CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"]))')
 
 # $(call COMPARE_VIEWS,CORNER,LIBERTY)
 COMPARE_VIEWS = python3 scripts/compare_views.py --corner $(1) --reference $(VIEWS_RELEASE)/$(TOP)_$(1).lib \
-    --model $(2) --limit $(VIEW_LIMIT) --period clk=943 --period pclk=8000 $(VIEW_ARC_LIMITS)
+    --model $(2) --limit $(VIEW_LIMIT) --period clk=$(CLK_PERIOD_PS) --period pclk=8000 $(VIEW_ARC_LIMITS)
 
 .PHONY: check-views-release check-views-release-fails
 check-views-release: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
