@@ -2,7 +2,7 @@
 P14: Release 1.1 run from a clean clone
 =========================================
 
-Run P14 is the release run of release 1.1, commit 1370015 (tag ``v1.1``). A
+Run P14 is the release run of release 1.1, commit 1370015, whose message declares it. A
 clean clone of that commit, with an empty HOME and a new build folder, ran
 ``make signoff RELEASE=1``: the build from synthesis to GDS, the recovery
 and threshold swap rounds included, the hand-off views, the whole sign-off

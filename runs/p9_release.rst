@@ -2,7 +2,7 @@
 P9: Release 1.0 run from a clean clone
 =========================================
 
-Run P9 is the release run of release 1.0, commit bd16354 (tag ``v1.0``). A
+Run P9 is the release run of release 1.0, commit bd16354, whose message declares it. A
 clean clone of that commit, with an empty HOME and a new build folder, ran
 ``make signoff RELEASE=1``: the build from synthesis to GDS, the hand-off
 views, the whole sign-off with the release bars (``--release``), the own

@@ -193,7 +193,7 @@ period. doc/integration.rst describes the block for chip integration.
 
 ## Release
 
-Release 1.2 is commit 787587d (tag `v1.2`), whose message declares it. It
+Release 1.2 is commit 787587d, whose message declares it. It
 carries ECO 1 on the layout of release 1.1, its views in views/eco1/ and its
 figures in runs/signoff.csv, and leaves the base design, which still signs
 off as release 1.1, as it was. Its release run is run P17: `make signoff
@@ -205,7 +205,7 @@ and the proof against release 1.1 passed after them (exit 0, 2 h 47 min;
 runs/p17_release_1_2.rst). CI passed on the same commit. Run P16 (`make
 signoff RECORD=1` on commit b3073c3) recorded the ECO's figures.
 
-Release 1.1 is commit 1370015 (tag `v1.1`), whose message declares it. It
+Release 1.1 is commit 1370015, whose message declares it. It
 carries the recovered layout of run P13, its views and its figures in
 runs/signoff.csv, and changes no RTL. Its release run is run P14: `make
 signoff RELEASE=1` from a clean clone of that commit with an empty HOME
@@ -214,7 +214,7 @@ every figure equal to those of run P13 (runs/p14_release_1_1.rst). The own
 checks, the model read-back, the comparison with release 1.0 and the timing
 record passed after it. CI passed on the same commit.
 
-Release 1.0 is commit bd16354 (tag `v1.0`), whose message declares it. Its
+Release 1.0 is commit bd16354, whose message declares it. Its
 sign-off run is run P9: `make signoff RELEASE=1` from a clean clone of that
 commit with an empty HOME ended in SIGNOFF PASS with the release bars (30
 checks passed, four had nothing to judge), and its `record` check found
