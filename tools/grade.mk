@@ -61,4 +61,4 @@ check-grade-sdc-fails: $(GRADE_BUILD)/1_synth.v
 	sed 's|"constraints/shift.sdc"|"$(GRADE_SDC_CASE)/shift.sdc"|' $(GRADE_CONFIG) > $(GRADE_SDC_CASE)/config.toml
 	! cmp -s $(GRADE_CONFIG) $(GRADE_SDC_CASE)/config.toml
 	@$(call EXPECT_FAIL,signoff run $(GRADE_SDC_CASE)/config.toml --early $(GRADE_BUILD)/1_synth.v \
-	    --out $(GRADE_SDC_CASE)/signoff,$(GRADE_SDC_CASE).log,grade early sign-off,max_delay)
+	    --out $(GRADE_SDC_CASE)/signoff,$(GRADE_SDC_CASE).log,grade early sign-off,set_max_delay: 0\.943 \(at most 0\.833\))
