@@ -466,3 +466,22 @@ timing-record-fails:
 	! cmp -s $(TIMING_RECORD)/SS/figures.rpt $(TIMING_DAMAGED)/no_view/figures.rpt
 	@$(call EXPECT_FAIL,$(call TIMING_SESSION,SS,$(TIMING_DAMAGED)/no_view_record,RECORD_FROM=$(TIMING_DAMAGED)/no_view), \
 	    $(TIMING_DAMAGED)/no_view.out,timing record,^FAIL .*cells of the layout have no timing view)
+
+# ----------------------------------------------------------------------------
+# Worst setup paths by class at placement and global route
+# ----------------------------------------------------------------------------
+
+# A report for judging a layout before detailed routing, not a check. It
+# reads the stage databases, so it runs in laypnr, whose own end-of-run
+# verdict on the unrepaired placement is not this report's: the report
+# stands when its last line is written.
+STAGE_PATHS = $(CHECKS_ENV) PATHS_STAGE=$(1) PATHS_DIR=$(CHECKS_BUILD)/paths_$(1) \
+    $(LAYPNR) --allow STA-1556 -exit scripts/stage_paths.tcl > $(CHECKS_BUILD)/paths_$(1).log 2>&1; \
+    grep -E "^(FAIL|Setup at|class|datapath|SRAM|hold|input|output|scan|clock|\[ERROR|Error)" \
+    $(CHECKS_BUILD)/paths_$(1).log; grep -q "^Setup at SS on $(1)" $(CHECKS_BUILD)/paths_$(1).log
+
+.PHONY: stage-paths
+stage-paths: $(FLOW_BUILD)/3_3_place.odb $(FLOW_BUILD)/5_1_global_route.odb
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call STAGE_PATHS,3_3_place)
+	@$(call STAGE_PATHS,5_1_global_route)
