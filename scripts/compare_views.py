@@ -618,6 +618,136 @@ def signed(value):
 
 
 # ============================================================================
+# Arcs against the reference, without a verdict
+# ============================================================================
+
+PORT_GROUPS = (
+    ("tones",      ("s_tone_*",)),
+    ("re-encoded", ("s_reenc_*",)),
+    ("equalizer",  ("m_eq_*",)),
+    ("APB",        ("apb_*",)),
+    ("scan",       ("scan_*",)),
+    ("reset",      ("rst_n", "presetn")),
+    ("clocks",     ("clk", "pclk")),
+)
+GROUP_NAMES = [name for name, _ in PORT_GROUPS] + ["other"]
+
+TABLE_ORDER = DELAY_TABLES + CONSTRAINT_TABLES
+ARC_ORDER   = ("setup_rising", "hold_rising", "rising_edge", "rising_edge(early)", "min_clock_tree_path",
+               "max_clock_tree_path", "minimum_period", "min_pulse_width")
+
+
+def port_group(pin):
+    for name, patterns in PORT_GROUPS:
+        if any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
+            return name
+    return "other"
+
+
+class Report(Comparison):
+    """Every compared table at its entry of largest change, judged by none."""
+
+    def __init__(self, corner, reference, model):
+        super().__init__(corner, reference, model, float("inf"), {})
+        self.rows = []
+        self.notes = []
+        self.outside = False
+        self.extrapolated = False
+
+    def fault(self, pin, related, label, table, message, worse=None):
+        subject = " ".join(field for field in (pin, related, label, table) if field is not None)
+        self.notes.append(f"{subject}: {message}")
+
+    def same_indices(self, key, old, new):
+        # The reference is read at the model's points even beyond its own
+        # range, along its last interval, and such rows are marked.
+        pin, related, label = key
+        if old.variables != new.variables:
+            self.fault(pin, related, label, old.kind, f"variables {','.join(new.variables)}, "
+                       f"reference {','.join(old.variables)}; not compared")
+            return None
+        self.outside = any(value < before[0] - 1e-9 or value > before[-1] + 1e-9
+                           for before, after in zip(old.indices, new.indices) for value in after)
+        if len(old.indices) == 0:
+            return old.values
+        if len(old.indices) == 1:
+            return [[interpolate(old.indices[0], old.values[0], x) for x in new.indices[0]]]
+        columns = [[interpolate(old.indices[1], row, y) for y in new.indices[1]] for row in old.values]
+        return [[interpolate(old.indices[0], [row[j] for row in columns], x) for j in range(len(new.indices[1]))]
+                for x in new.indices[0]]
+
+    def compare_table(self, key, timing_type, reference, new):
+        largest = None
+        for i, (row_before, row_after) in enumerate(zip(reference, new.values), 1):
+            for j, (before, after) in enumerate(zip(row_before, row_after), 1):
+                change = after - before
+                if largest is None or abs(change) > abs(largest[2]):
+                    entry = f"({i},{j})" if len(new.indices) == 2 else f"({j})"
+                    largest = (before, after, change, entry)
+        self.extrapolated = self.extrapolated or self.outside
+        self.rows.append(key + (new.kind,) + largest + (self.outside,))
+
+    def write(self, reference_path, model_path):
+        rows = sorted(self.rows, key=lambda row: (pin_order(row[0]), row[1], arc_order(row[2]),
+                                                  TABLE_ORDER.index(row[3])))
+        print(f"Arcs of {model_path} against {reference_path}, {self.corner}")
+        print("Each table at its entry of largest change, in ps; change is model less reference.")
+        print()
+        print(f"{'Pin':<20} {'Related':<8} {'Arc':<20} {'Table':<16} {'Entry':<8} "
+              f"{'Reference':>10} {'Model':>10} {'Change':>8}")
+        for pin, related, label, table, before, after, change, entry, outside in rows:
+            entry += "*" if outside else ""
+            print(f"{pin:<20} {related:<8} {label:<20} {table:<16} {entry:<8} "
+                  f"{before:>10.1f} {after:>10.1f} {change_text(change):>8}")
+        if self.extrapolated:
+            print()
+            print("* a point of the model's index lies outside the reference's; the reference is extrapolated")
+        if self.notes:
+            print()
+            print("Not compared")
+            for note in self.notes:
+                print(f"  {note}")
+
+        # Lowest and highest change by port group and arc type
+        slots = {}
+        for pin, related, label, table, before, after, change, entry, outside in rows:
+            slot = slots.setdefault((port_group(pin), label), {"arcs": set(), "low": None, "high": None})
+            slot["arcs"].add((pin, related))
+            where = f"{pin} {related} {table} {entry}"
+            if slot["low"] is None or change < slot["low"][0]:
+                slot["low"] = (change, where)
+            if slot["high"] is None or change > slot["high"][0]:
+                slot["high"] = (change, where)
+        print()
+        print(f"Largest change by port group and arc type, {self.corner}, ps")
+        print()
+        print(f"{'Group':<12} {'Arc':<20} {'Arcs':>5} {'Lowest':>8} {'Highest':>8}  Largest at")
+        for group, label in sorted(slots, key=lambda key: (GROUP_NAMES.index(key[0]), arc_order(key[1]))):
+            slot = slots[(group, label)]
+            low, high = slot["low"], slot["high"]
+            largest = low if abs(low[0]) > abs(high[0]) else high
+            print(f"{group:<12} {label:<20} {len(slot['arcs']):>5} {change_text(low[0]):>8} {change_text(high[0]):>8}  "
+                  f"{largest[1]}")
+        print()
+        print(f"Report {self.corner}: {len(self.reference.ports)} ports, {self.arcs} arcs, "
+              f"{len(self.rows)} tables, {len(self.notes)} not compared")
+
+
+def pin_order(pin):
+    group = GROUP_NAMES.index(port_group(pin))
+    match = re.fullmatch(r"(.*)\[(\d+)\]", pin)
+    return (group, match.group(1), int(match.group(2))) if match else (group, pin, -1)
+
+
+def change_text(value):
+    return "0.0" if abs(value) < 0.05 else f"{value:+.1f}"
+
+
+def arc_order(label):
+    return (ARC_ORDER.index(label), "") if label in ARC_ORDER else (len(ARC_ORDER), label)
+
+
+# ============================================================================
 # Report
 # ============================================================================
 
@@ -634,6 +764,9 @@ def main():
                              "or by their change like a constraint")
     parser.add_argument("--arc-limit", action="append", default=[], metavar="PINS:CLOCK:TYPE=PS",
                         help="a limit of its own for the arcs of the pins (a glob) to the clock of that timing type")
+    parser.add_argument("--report", action="store_true",
+                        help="list every compared arc with its change and the largest change by port group, "
+                             "judging nothing; only a file that cannot be read fails")
     options = parser.parse_args()
     if not options.limit > 0:
         parser.error("--limit must be above 0 ps")
@@ -658,8 +791,15 @@ def main():
             models[role] = Model(path)
         except (OSError, UnicodeDecodeError, LibertyError, IndexError, KeyError, ValueError) as error:
             print(f"FAIL  {options.corner} {role} {path}: {error}")
-            print(f"Interface {options.corner}: {role} {path} cannot be read: FAIL")
+            title = "Report" if options.report else "Interface"
+            print(f"{title} {options.corner}: {role} {path} cannot be read: FAIL")
             return 1
+
+    if options.report:
+        report = Report(options.corner, models["reference"], models["model"])
+        report.run()
+        report.write(options.reference, options.model)
+        return 0
 
     comparison = Comparison(options.corner, models["reference"], models["model"], options.limit, periods,
                             arc_limits, options.clock_limits == "change")
