@@ -143,3 +143,32 @@ check-views-release-fails:
 	    $(MODELS_BUILD)/early_output.out,release interface,^FAIL +FF m_eq_tvalid clk rising_edge cell_fall: worse by 6\.0 ps)
 	@$(call EXPECT_FAIL,$(call COMPARE_VIEWS,SS,$(LONG_PERIOD)), \
 	    $(MODELS_BUILD)/long_period.out,release interface,^FAIL +SS clk clk minimum_period rise_constraint: 1017\.1 ps exceeds)
+
+# ----------------------------------------------------------------------------
+# Arcs of a grade against release 1.0
+# ----------------------------------------------------------------------------
+
+# A speed grade is laid out anew and timed at the chip on its own models, so
+# its arcs are reported against release 1.0's and not judged (make
+# GRADE=1200 grade-views-report). Only a model that cannot be read fails.
+GRADE_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(MODELS_BUILD)/release_1.0_$(corner).txt)
+
+.PHONY: grade-views-report grade-views-report-fails
+grade-views-report: $(GRADE_REPORTS)
+	@grep -h "^Report" $(GRADE_REPORTS)
+
+$(MODELS_BUILD)/release_1.0_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(VIEWS_RELEASE)/$(TOP)_%.lib scripts/compare_views.py
+	@mkdir -p $(@D)
+	python3 scripts/compare_views.py --report --corner $* --reference $(VIEWS_RELEASE)/$(TOP)_$*.lib \
+	    --model $< > $@.part || (cat $@.part; rm -f $@.part; false)
+	mv $@.part $@
+
+# The report must fail on a model cut off halfway.
+CUT_MODEL := $(MODELS_BUILD)/cut_SS.lib
+
+grade-views-report-fails:
+	@mkdir -p $(MODELS_BUILD)
+	head -n $$(( $$(wc -l < $(VIEWS_RELEASE)/$(TOP)_SS.lib) / 2 )) $(VIEWS_RELEASE)/$(TOP)_SS.lib > $(CUT_MODEL)
+	@$(call EXPECT_FAIL,python3 scripts/compare_views.py --report --corner SS \
+	    --reference $(VIEWS_RELEASE)/$(TOP)_SS.lib --model $(CUT_MODEL), \
+	    $(MODELS_BUILD)/cut_model.out,arc report,^Report SS: model .* cannot be read)
