@@ -3,9 +3,10 @@ Giewont-CET Design Review
 ==============================
 
 The plan was reviewed twice by reviewers who had no part in it and were given
-only the requirements and the plan, and the recovery plan of release 1.1
-once more (section 3). They worked concrete cases through it and
-reported faults with a failing case each. The plan was fixed as the tables
+only the requirements and the plan, and the plans of the recovery of
+release 1.1, of ECO 1 and of the speed grade once each (sections 3 to 5).
+They worked concrete cases through it and reported faults with a failing
+case each. The plan was fixed as the tables
 below say, and the fixes are part of the Channel Tracker and Interface
 specifications.
 
@@ -140,3 +141,60 @@ E5    A symbol cut by TONE_CUT after some pilots starts a     A flush solve leav
       would return a gain that no data symbol used.
 ====  ======================================================  ===========================================================  ==============================================
 
+5. Review of the speed grade plan (release 1.3)
+===============================================
+
+The plan of the speed grade giewont_cet_1200, release 1.2's function laid
+out anew at 1.2 GHz in the released outline, was reviewed by one reviewer
+who had no part in it, given the requirements, the grade's locked limits
+and the released project. The five faults found are listed in the following
+table, each checked against the project's files, with the fix made in the
+plan and the check or run that covers it.
+
+====  ======================================================  ========  ===========================================================  ==============================================
+No.   Failing case                                            Severity  Fix                                                          Covered by
+====  ======================================================  ========  ===========================================================  ==============================================
+G1    CI took 18.7 to 21.1 minutes with its parts run one     minor     CI is budgeted by part: the configurations' lock, design     two runs of ``.ci/run`` on a clean clone with
+      after another. The grade's lock, design and bench                 and bench run side by side, and the grade's synthesis and    an empty HOME, each part's time printed; CI
+      (about three minutes) and its synthesis and early                 early sign-off beside the base's flow through placement. No  record runs/p19_ci_by_part.rst
+      sign-off push it past the 20 minutes of the statement             check is dropped.
+      of work.
+G2    943 ps stands in ``clk_period`` and four crossing       serious   One period per configuration, in a clock file that every     the grade's early sign-off in CI in both
+      bounds of both SDC files, both design files, the                  user reads, with the crossing bounds written as that period  modes;
+      bench's period, the reset bench and the models' period            in both modes. The grade has a design file of its own. The   ``make GRADE=1200 check-grade-sdc-fails`` (one
+      bound. A 943 ps crossing bound fails the grade's                  base's constraints, as sign-off reads them, stay as          943 ps bound left in the shift constraints);
+      locked 0.833 ns in both modes, and a bench at 943 ps              released.                                                    the grade's bench log at an 833 ps clock
+      gives a workload 13% off the constraints' clock, so
+      the power and drop checks fail.
+G3    ``make check-slvt`` reads the placed DEF. A grade       serious   The grade's share is judged on its final DEF. The placed     ``make GRADE=1200 check-slvt`` on the final
+      placed at 27.4% SLVT that gains 1,500 SLVT cells in               share stays as an early figure.                              DEF, with ``check-slvt-fails`` on a final DEF
+      the tree and route repairs ends at 29.3%, above the
+      28% limit, and the check still passes.
+G4    signoff/power_sources.toml is written from the base's   serious   Each configuration has a feed-point file of its own,         ``git diff --exit-code`` on
+      placed DEF and included by both released                          written from its own layout. The released file stays as      signoff/power_sources.toml after
+      configurations, and the grid follows the macros. A                committed.                                                   ``make signoff``; the base's drop equal to run
+      grade that moves its macros rewrites the feed points                                                                           P13's
+      under the drop of the base and ECO 1 (1.66%), by
+      whichever chain runs last.
+G5    ``make signoff RECORD=1`` passed ``--record`` to every  serious   RECORD names the configurations that record. The job's       the job's record run, run
+      configuration, and a recording run writes its figures             record run records the grade alone, while the base and ECO   [[FIGURE: record run]]: ``record`` passes for
+      without comparing them. A change of the shared scripts            1 compare with runs P13 and P16, and their final DEFs equal  the base and ECO 1, and runs/signoff.csv
+      that moved the base's hold from +10.3 to +9.0 ps would            run P17's.                                                   changes only in the grade's rows
+      be written into runs/signoff.csv and then found equal
+      by the release run.
+====  ======================================================  ========  ===========================================================  ==============================================
+
+Three lesser points were folded into the plan. While the grade is open in
+the list of open items, ``--release`` cannot pass for it, so if the grade
+misses its period the release bars apply to the base and ECO 1 alone. The
+chains are stitched before the clock tree, so a stitch by tree leaf needs a
+second stitch after the tree. And sign-off reads the locked ``cells``
+figure as the planned size, of which its size check allows 1.5 times.
+
+The reviewer's estimates of the timing classes at 833 ps, made by reading,
+agreed with the plan: the worst input path at +30.6 ps, the paths to the
+SRAMs at +1.9 ps and from the hold registers at +0.2 ps, and the datapath
+at -76.7 ps, to be recovered by threshold assignment, as SLVT cells run at
+0.81 to 0.85 of LVT delay at SS. The drop came to 1.88 to 1.95% against
+2%, 647 um2 remained under the 54% utilization bound, and the crossings'
+synchronizers and the SRAMs' minimum period held at 833 ps.

@@ -14,6 +14,7 @@ The block is one flat level, ``giewont_cet``, on ASAP7 at 1.06 GHz (943 ps at
 SS, 0.63 V, 100 C). It holds about 52,000 standard cells and eight SRAM
 macros. Ports, stream framing, registers and resets are specified in the
 Giewont-CET Interface Specification, which this document does not repeat.
+A speed grade at 1.2 GHz is specified in section 12.
 
 1. Number formats
 =================
@@ -661,3 +662,154 @@ sign-off configuration with the block's limits, a frozen table that holds the
 placement, clock tree, ports, pins and outline to the start, and its own
 goals.
 
+
+12. Speed grade giewont_cet_1200
+================================
+
+The speed grade ``giewont_cet_1200`` is the function of release 1.2 laid out
+anew for a core clock of 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Its RTL and
+testbench are those of ECO 1, which patches the changes of section 11 into
+a copy of the block's sources. The grade replaces the released block in
+place: the die of 311.04 x 196.02 um, the pins, their order and the LEF
+footprint are those of release 1.0, and the macros may be placed anew
+within the rules of section 8.2. The base, which signs off as release 1.1,
+and ECO 1 are kept as released.
+
+12.1 Clocks and modes
+---------------------
+
+The clocks and modes of the grade are listed in the following table against
+those of release 1.2.
+
+===================================  ==================================  ===========
+Item                                 Grade                               Release 1.2
+===================================  ==================================  ===========
+``clk``, mode ``func``               833 ps at SS, 0.63 V, 100 C         943 ps
+Uncertainty, setup and hold          30 and 8 ps                         same
+On-chip variation                    5%, 10% on the SRAM views           same
+``pclk``                             8 ns, asynchronous to ``clk``       same
+Mode ``shift``                       200 MHz on both clocks, 16 chains   same
+Crossings of ``pclk`` and ``clk``    bounded at 833 ps in both modes     943 ps
+===================================  ==================================  ===========
+
+With the other items of section 9 unchanged, the register-to-register
+budget is 833 - 30 - 97 - 40 - 15 = 651 ps, which holds 620 ps of logic and
+wires under the 5% late derate, against 725 ps at 943 ps. The skew target
+stays 40 ps, and registers on port paths must lie within 41.7 ps (5% of the
+period) of the mean arrival.
+
+12.2 Port budgets
+-----------------
+
+The budgets that the top takes outside the block stay in ns (Giewont-CET
+Integration Notes, section 4). The block's share of a port path is the
+period less that budget and the 30 ps setup uncertainty, before derates, so
+each stream path keeps 110 ps less. The shares are listed in the following
+table, for inputs and outputs alike.
+
+============================  =================  ==========  ==========
+Interface                     Budget outside     Block at    Block at
+                                                 943 ps      833 ps
+============================  =================  ==========  ==========
+Tones from the FFT            380 ps             533 ps      423 ps
+Re-encoded points, decoder    470 ps             443 ps      333 ps
+Equalizer                     380 ps             533 ps      423 ps
+Core reset, chains 0 to 14    40% of the period  535.8 ps    469.8 ps
+APB                           3.6 ns             4,370 ps    4,370 ps
+APB reset, chain 15           3.2 ns             4,770 ps    4,770 ps
+============================  =================  ==========  ==========
+
+The core reset and scan budgets follow the period (377.2 ps at 943 ps,
+333.2 ps at 833 ps), so their share falls by 66 ps.
+
+12.3 Configuration
+------------------
+
+The grade is a configuration of its own, built by ``make GRADE=1200`` in
+``build/g1200``, and its files are listed in the following table.
+
+======================  ====================================================
+Item                    File
+======================  ====================================================
+Clock file              ``constraints/clock_1200.sdc``, read ahead of the
+                        ``func`` and ``shift`` constraints
+Settings file           ``flow/settings_1200.tcl``
+Design file             ``grade/design.json``, ECO 1's sources at 0.833 ns
+Sign-off configuration  ``signoff/giewont_cet_1200.toml``, with the locked
+                        limits ``signoff/giewont_cet_1200.limits.toml``
+Feed points             ``signoff/power_sources_1200.toml``, written from
+                        the grade's placed DEF
+Committed views         ``views/giewont_cet_1200/``
+======================  ====================================================
+
+12.4 Stages
+-----------
+
+The grade runs the block's stages from synthesis to the final database,
+the recovery round and threshold swap included. Synthesis targets the
+period of the clock file, and the settings file holds release 1.1's values.
+Each layout is judged by path class at placement and global route (``make
+GRADE=1200 stage-paths``) before it is routed.
+
+The first layout, run P18 (commit 15c68a5), synthesized to 52,701 cells
+with 11,426 registers. On the stages' own estimates its datapath missed by
+98.7 ps at placement before timing repair, and every path class met at
+global route after the tree's repair, the datapath by +16.0 ps. By the
+flow's figures the final layout held +21.0 ps of setup at SS and +9.8 ps of
+hold at FF, 0.2 ps short of the target, with 12.86% SLVT and 8,633 hold
+buffers, more than release 1.1's 8,431. Its sign-off gave
+[[FIGURE: setup, hold and power of run P18 at sign-off]].
+
+12.5 Settings of the grade
+--------------------------
+
+The settings file holds the values in the following table, by stage.
+
+==============  ====================  ======================================
+Stage           Setting               Value
+==============  ====================  ======================================
+Synthesis       cells left out        tiny cells, DFFHQx4, scan flops, ICGx2
+                                      to ICGx8, every SLVT cell
+Layout          cells left out        tiny cells, every RVT cell, DFFHQx4,
+                                      SDFL, ICG
+Scan stitch     chain order           [[FIGURE: stitch order of the chains]]
+Placement       density               0.60
+Clock tree      buffers               BUFx4 to BUFx12 (LVT), BUFx12 root
+Clock tree      skew bound            15 ps
+Tree repair     slew, setup, hold     20%, 0 ps, 5 ps
+Global route    slew, setup, hold     10%, 0 ps, 5 ps
+ECO round       hold margin           5 ps
+Recovery round  hold margin           10 ps
+Threshold swap  setup floors          40 ps SLVT to LVT, 100 ps LVT to RVT
+Threshold swap  register hold floor   10 ps
+==============  ====================  ======================================
+
+12.6 Targets
+------------
+
+The targets of the grade are listed in the following table. Every other
+target of this specification applies at the grade's period.
+
+============================  ===============================  ====================================
+Figure                        Target                           Measured
+============================  ===============================  ====================================
+Setup at SS, ``clk`` 833 ps   no negative slack in any mode,   [[FIGURE: setup slack at SS]]
+                              slack recorded
+Hold at FF                    at least +10 ps on every path,   [[FIGURE: hold slack at FF]]
+                              port paths included
+Standard-cell workload power  at most 26.7 mW, hold buffers    [[FIGURE: standard-cell power]]
+                              included
+Standard-cell leakage at SS   recorded                         [[FIGURE: leakage at SS, 100 C]]
+Hold buffers                  fewer than 8,431, recorded by    [[FIGURE: hold buffers by class]]
+                              class
+SLVT share                    at most 28%, on the final DEF    [[FIGURE: SLVT share, final DEF]]
+Static IR drop                within 2% per rail               [[FIGURE: drop on VDD and VSS]]
+Starting utilization          at most 54%, final recorded      [[FIGURE: starting and final]]
+============================  ===============================  ====================================
+
+Release 1.0's standard cells drew 23.63 mW at 1.06 GHz, or 22.3 pJ a
+cycle. At the same energy a cycle the grade draws 23.63 x 1.2 / 1.06 =
+26.75 mW at 1.2 GHz, and the bound is set at 26.7 mW. The SRAMs make the
+same accesses a cycle, so the estimates of section 8.4 scale with the
+clock: 4, 2 and 1.5 mW times 1.2 / 1.06, rounded up, give 4.53, 2.27 and
+1.70 mW, which the drop analysis uses.
