@@ -75,6 +75,57 @@ proc scan_units {flops} {
 # Order by location
 # ----------------------------------------------------------------------------
 
+if {$scan_order ni {location clock_gate}} {
+    error "scan_order is $scan_order, not location or clock_gate"
+}
+
+# Before the tree, the cell or port that drives a register's clock pin,
+# which is the clock gate for a gated register.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list cell [[$iterm getInst] getName]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [list port [$bterm getName]]
+    }
+    error "clock pin of [$inst getName] has no driver"
+}
+
+# The registers of one clock gate stay together on a band's serpentine.
+# Each group takes the place of its centroid, on the lower leg going east
+# or on the upper leg going west, and keeps its registers in the order of
+# the serpentine. A synchronizer pair goes with its first stage's group.
+proc group_order {path split} {
+    set groups {}
+    foreach unit $path {
+        dict lappend groups [clock_group [lindex $unit 2]] $unit
+    }
+    set places {}
+    dict for {group members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach unit $members {
+            set x [expr {$x + [lindex $unit 0]}]
+            set y [expr {$y + [lindex $unit 1]}]
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        if {$y < $split} {
+            lappend places [list 0 $x $group]
+        } else {
+            lappend places [list 1 [expr {-$x}] $group]
+        }
+    }
+    set ordered {}
+    foreach place [lsort -integer -index 0 [lsort -real -index 1 $places]] {
+        lappend ordered {*}[dict get $groups [lindex $place 2]]
+    }
+    return $ordered
+}
+
 # Horizontal bands of equal register count, one a chain. Each chain runs east
 # along the lower half of its band and back west along the upper half, so
 # both ends lie towards the scan pins on the west edge.
@@ -97,8 +148,13 @@ proc order_chains {units count} {
         set half  [expr {[llength $band] / 2}]
         set lower [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
         set upper [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+        set path  [concat $lower $upper]
+        if {$::scan_order eq "clock_gate"} {
+            set split [lindex [lsort -integer -index 1 $upper] 0 1]
+            set path  [group_order $path $split]
+        }
         set flops {}
-        foreach unit [concat $lower $upper] {
+        foreach unit $path {
             lappend flops {*}[lrange $unit 2 end]
         }
         lappend chains $flops

@@ -31,6 +31,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* SDFL* ICG*}
 set placement_density 0.60
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The released chains follow placement alone (location). The other order,
+# clock_gate, keeps the registers of each clock gate together in their band.
+set scan_order location
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

@@ -31,6 +31,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* SDFL* ICG*}
 set placement_density 0.60
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain keeps the registers of one clock gate together in its band
+# (clock_gate), so that most scan links join two registers on one gated
+# clock and need no hold buffer. The base follows placement alone (location).
+set scan_order clock_gate
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
