@@ -423,6 +423,34 @@ check-bumps-fails: $(FLOW_BUILD)/3_3_place.odb
 	    SOURCES_FILE=$(CHECKS_BUILD)/strap_gap.toml),$(CHECKS_BUILD)/strap_gap.out,bump model,^FAIL .*no M9 strap)
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the final layout
+# ----------------------------------------------------------------------------
+
+# HOLD_DEF may name another layout, which is then read as it is and not built.
+HOLD_DEF    ?= $(FLOW_BUILD)/6_final.def
+HOLD_CASES  := $(CHECKS_BUILD)/hold_cases
+HOLD_COUNT   = $(CHECKS_ENV) CHECK_DEF=$(1) openroad -exit -no_init scripts/hold_buffers.tcl > $(2) 2>&1; \
+    status=$$?; grep -E "^(HOLD|PASS|FAIL|NOTE|\[ERROR|Error)" $(2); exit $$status
+
+.PHONY: hold-buffers hold-buffers-fails
+hold-buffers: $(if $(filter $(FLOW_BUILD)/6_final.def,$(HOLD_DEF)),$(FLOW_BUILD)/6_final.odb)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call HOLD_COUNT,$(HOLD_DEF),$(CHECKS_BUILD)/hold_buffers.log)
+
+# Once on a DEF with one damaged placement, once on a DEF with no standard
+# cells.
+hold-buffers-fails: $(if $(filter $(FLOW_BUILD)/6_final.def,$(HOLD_DEF)),$(FLOW_BUILD)/6_final.odb)
+	@mkdir -p $(HOLD_CASES)
+	sed -f tests/cases/hold_placement_damaged.sed $(HOLD_DEF) > $(HOLD_CASES)/damaged.def
+	! cmp -s $(HOLD_DEF) $(HOLD_CASES)/damaged.def
+	@$(call EXPECT_FAIL,$(call HOLD_COUNT,$(HOLD_CASES)/damaged.def,$(HOLD_CASES)/damaged.log), \
+	    $(HOLD_CASES)/damaged.out,hold buffer count,^FAIL .*is not understood)
+	sed -f tests/cases/standard_cells_removed.sed $(HOLD_DEF) > $(HOLD_CASES)/no_cells.def
+	! cmp -s $(HOLD_DEF) $(HOLD_CASES)/no_cells.def
+	@$(call EXPECT_FAIL,$(call HOLD_COUNT,$(HOLD_CASES)/no_cells.def,$(HOLD_CASES)/no_cells.log), \
+	    $(HOLD_CASES)/no_cells.out,hold buffer count,^FAIL  no standard cells)
+
+# ----------------------------------------------------------------------------
 # Timing record of the signed-off layout
 # ----------------------------------------------------------------------------
 
