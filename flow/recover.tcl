@@ -216,15 +216,22 @@ dict for {candidate count} $tree_resized {
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Port paths are left as they are, because the chip is timed on the
-# released models' port arcs, and a hold buffer there lengthens a setup arc.
-foreach inst [dict values $port_cells] {
+# Where the chip is timed on the released models' port arcs, port paths are
+# left as they are, because a hold buffer there lengthens a setup arc. A
+# speed grade, timed on models of its own, repairs them too.
+set kept_cells {}
+set kept_nets  {}
+if {$recover_port_paths eq "keep"} {
+    set kept_cells [dict values $port_cells]
+    set kept_nets  [dict values $port_nets]
+}
+foreach inst $kept_cells {
     $inst setDoNotTouch 1
 }
-foreach net [dict values $port_nets] {
+foreach net $kept_nets {
     $net setDoNotTouch 1
 }
-puts "Port paths kept as they are: [dict size $port_cells] cells, [dict size $port_nets] nets"
+puts "Port paths kept as they are: [llength $kept_cells] cells, [llength $kept_nets] nets"
 
 # Setup is repaired back to the worst slack of the routed database, so the
 # round leaves the block no thinner than it found it.
@@ -235,10 +242,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $recover_hold_margin
 detailed_placement
 
-foreach inst [dict values $port_cells] {
+foreach inst $kept_cells {
     $inst setDoNotTouch 0
 }
-foreach net [dict values $port_nets] {
+foreach net $kept_nets {
     $net setDoNotTouch 0
 }
 

@@ -65,9 +65,11 @@ set route_hold_margin  5
 # ----------------------------------------------------------------------------
 
 # The ECO round mends what routing left; the recovery round repairs hold to
-# the 10 ps that flat timing in the chip takes from the block.
+# the 10 ps that flat timing in the chip takes from the block, and leaves the
+# port paths, which carry the released models' arcs, as they are.
 set eco_hold_margin     5
 set recover_hold_margin 10
+set recover_port_paths  keep
 
 # Threshold swap: setup slack a cell needs to move one threshold up, and the
 # hold slack that its registers keep.

@@ -65,12 +65,14 @@ set route_hold_margin  5
 # Routed rounds
 # ----------------------------------------------------------------------------
 
-# The ECO round mends what routing left; the recovery round repairs hold to
-# the 10 ps that flat timing in the chip takes from the block.
+# The recovery round repairs hold to 12 ps, port paths included, as the
+# chip times the grade on its own models. Sign-off read the worst hold 1.3 ps
+# below the round's own figure in run P18 (scan_in[0] into a port register).
 set eco_hold_margin     5
-set recover_hold_margin 10
+set recover_hold_margin 12
+set recover_port_paths  repair
 
 # Threshold swap: setup slack a cell needs to move one threshold up, and the
 # hold slack that its registers keep.
 set swap_floors     {SL L 40.0 L R 100.0}
-set swap_hold_floor 10.0
+set swap_hold_floor 12.0
