@@ -74,7 +74,8 @@ proc pin_distance {a b} {
 # Each SRAM is clocked by a buffer of its own on the leaf net with the sink
 # nearest to its clock pin. The buffer stands in for the delay of the clock
 # gates on that leaf, so the SRAM sees the arrival of the registers around
-# it, and the leaf carries one small pin more.
+# it, and the leaf carries one small pin more. The buffer is placed at that
+# sink or at the SRAM's clock pin, as sram_buffer_site sets.
 set sram_buffer BUFx4_ASAP7_75t_L
 
 foreach {pin net} $sram_clock_pins {
@@ -91,12 +92,16 @@ foreach {pin net} $sram_clock_pins {
             }
         }
     }
+    if {$sram_buffer_site eq "clock_pin"} {
+        lassign [$pin getAvgXY] found x y
+    }
     $pin connect $nearest
     set inst [$pin getInst]
     set name [$inst getName]
     insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] \
         -location [list [um $x] [um $y]] -buffer_name clkbuf_sram -net_name clknet_sram
-    puts [format "SRAM clock: %s from %s, %.1f um from its nearest sink" $name [$nearest getName] [um $distance]]
+    puts [format "SRAM clock: %s from %s, %.1f um from its nearest sink, buffer at (%.1f, %.1f) um" \
+        $name [$nearest getName] [um $distance] [um $x] [um $y]]
 }
 
 detailed_placement

@@ -47,6 +47,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set root_buffer   BUFx12_ASAP7_75t_L
 set max_skew      15
 
+# Each SRAM clock buffer stands at the register on its leaf nearest to the
+# SRAM's clock pin (nearest_sink) or at the clock pin itself (clock_pin).
+set sram_buffer_site nearest_sink
+
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global route
 # ----------------------------------------------------------------------------

@@ -48,6 +48,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set root_buffer   BUFx12_ASAP7_75t_L
 set max_skew      15
 
+# The SRAM clock buffers stand at their own clock pins. At the nearest sink,
+# those of chan_bank0, chan_bank1 and tone_buf2 met on one register at the
+# top of the channel between the first two banks, and the drop there passed
+# 2% of VSS in run P18.
+set sram_buffer_site clock_pin
+
 # ----------------------------------------------------------------------------
 # Repair after the tree and at global route
 # ----------------------------------------------------------------------------
