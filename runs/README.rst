@@ -28,6 +28,9 @@ P14    1370015     GDS           53,227          +33.3     0         +10.3    0 
 P15    2eb6515     ECO, tries    52,659          +26.5     0         +10.3    0         0      n/r             n/r     p15_eco1_tries.rst
 P16    b3073c3     ECO GDS       52,659          +33.3     0         +10.1    0         0      10,200          56.6%   p16_release_1_2.rst
 P17    787587d     ECO GDS       52,659          +33.3     0         +10.1    0         0      10,200          56.6%   p17_release_1_2.rst
+P18    15c68a5     grade GDS     52,701          +24.8     0         +8.5     0         0      n/r             n/r     p18_speed_grade.rst
+P19    12b06d4     grade GDS     52,693          +17.5     0         +13.6    0         0      10,208          56.6%   p18_speed_grade.rst
+P20    63afc75     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p18_speed_grade.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -50,3 +53,6 @@ run P17, its release run from a clean clone, rebuilt both layouts unchanged;
 their synthesis figure is that of the patched RTL, which only sign-off's
 equivalence checks use, as the ECO keeps the netlist of release 1.1 and adds
 172 cells to it.
+Runs P18 to P20 laid out the 1.2 GHz speed grade at 833 ps in three
+attempts; their setup and hold are sign-off's, and none of them is signed
+off, as the testbench's configuration run fails at that period.
