@@ -51,16 +51,21 @@ endif
 
 # The copy is made afresh in a scratch folder and replaces the last one only
 # where a file's content differs, so that a new date alone redoes nothing.
+# The whole recipe holds a lock, because make ci starts several parts that
+# each make the copy, and two of them at once would share the scratch folder.
+ECO1_SOURCES_LOCK := $(ECO1_BUILD)/src.lock
+
 .PHONY: eco1-sources
 eco1-sources:
-	@rm -rf $(ECO1_BUILD)/src.new && mkdir -p $(ECO1_BUILD)/src.new
-	cp -r rtl tb model $(ECO1_BUILD)/src.new/
+	@mkdir -p $(ECO1_BUILD)
+	exec 9> $(ECO1_SOURCES_LOCK) && flock 9 || exit 1; \
+	rm -rf $(ECO1_BUILD)/src.new && mkdir -p $(ECO1_BUILD)/src.new || exit 1; \
+	cp -r rtl tb model $(ECO1_BUILD)/src.new/ || exit 1; \
 	for patch in $(ECO1_PATCHES); do \
 	    patch -d $(ECO1_BUILD)/src.new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
-	done
-	@mkdir -p $(ECO1_SOURCES)
-	rsync -rc --delete $(ECO1_BUILD)/src.new/ $(ECO1_SOURCES)/
-	@rm -rf $(ECO1_BUILD)/src.new
+	done; \
+	mkdir -p $(ECO1_SOURCES) && rsync -rc --delete $(ECO1_BUILD)/src.new/ $(ECO1_SOURCES)/ || exit 1; \
+	rm -rf $(ECO1_BUILD)/src.new
 
 # ----------------------------------------------------------------------------
 # Netlist patch

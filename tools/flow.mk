@@ -213,7 +213,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 .PHONY: signoff-early
 signoff-early: $(FLOW_BUILD)/3_3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_place.def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_place.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Synthesis through placement, the proof of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan and scan targets.

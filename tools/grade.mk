@@ -45,6 +45,23 @@ grade-checks: $(GRADE_CHECKS) .WAIT $(GRADE_CHECKS_FAIL)
 endif
 
 # ----------------------------------------------------------------------------
+# Parts of make ci
+# ----------------------------------------------------------------------------
+
+# The grade's bench runs on the patched sources, and its early sign-off reads
+# the grade's synthesized netlist, as CI builds no layout of the grade.
+GRADE_CI_CHECKS := lock,design,bench
+
+ifeq ($(GRADE),1200)
+.PHONY: ci-grade grade-early
+ci-grade: eco1-sources
+	signoff run $(GRADE_CONFIG) --only $(GRADE_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_1200_bench
+
+grade-early: eco1-sources .WAIT $(SYNTH_NETLIST)
+	signoff run $(GRADE_CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) --out $(BUILD)/signoff_1200_early
+endif
+
+# ----------------------------------------------------------------------------
 # Crossing bounds at the grade's period
 # ----------------------------------------------------------------------------
 
@@ -61,4 +78,4 @@ check-grade-sdc-fails: $(GRADE_BUILD)/1_synth.v
 	sed 's|"constraints/shift.sdc"|"$(GRADE_SDC_CASE)/shift.sdc"|' $(GRADE_CONFIG) > $(GRADE_SDC_CASE)/config.toml
 	! cmp -s $(GRADE_CONFIG) $(GRADE_SDC_CASE)/config.toml
 	@$(call EXPECT_FAIL,signoff run $(GRADE_SDC_CASE)/config.toml --early $(GRADE_BUILD)/1_synth.v \
-	    --out $(GRADE_SDC_CASE)/signoff,$(GRADE_SDC_CASE).log,grade early sign-off,set_max_delay: 0\.943 \(at most 0\.833\))
+	    -j $(THREADS) --out $(GRADE_SDC_CASE)/signoff,$(GRADE_SDC_CASE).log,grade early sign-off,set_max_delay: 0\.943 \(at most 0\.833\))
