@@ -26,20 +26,80 @@ SIGNOFF_JOBS   ?= 8
 CI_CHECKS      := lock,design,bench,coverage,mutants
 ECO1_CI_CHECKS := lock,design,bench
 
-.PHONY: bench eco1-bench ci
+.PHONY: bench eco1-bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench
 
 eco1-bench: eco1-sources
 	signoff run $(ECO1_CONFIG) --only $(ECO1_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_eco1_bench
 
-# Each part in a make of its own, so that the checks see the signatures that
-# the flow has just written and do not build the layout again.
+# ============================================================================
+# CI parts
+# ============================================================================
+
+# The parts run side by side within 8 cores: the base's bench checks on 4,
+# ECO 1's and the grade's on 1 each, and the base flow on 2. The grade's
+# synthesis and early runs take the cores of those two benches once they
+# end, and the own checks follow the base flow. Each part is a make of its
+# own at -j 1, so that the checks see the signatures that the flow has just
+# written and no part takes more cores than its share.
+CI_BENCH_JOBS := 4
+CI_THREADS    := 2
+CI_RESULTS    := $(BUILD)/ci
+CI_MAKE       := $(MAKE) --no-print-directory -j 1
+CI_PARTS      := base-bench eco1-bench grade-bench base-flow own-checks grade-synth grade-early grade-sdc-fails
+
+# A part always ends in exit 0, so that the parts after it still start; its
+# exit status and time go into CI_RESULTS, which make ci reads at the end.
+CI_PART = @mkdir -p $(CI_RESULTS); begin=$$(date +%s); \
+    { $(2); } > $(CI_RESULTS)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - begin )); \
+    cat $(CI_RESULTS)/$(1).log; echo "$$status $$seconds" > $(CI_RESULTS)/$(1).status; \
+    echo "ci: $(1) ended with exit $$status after $$seconds s"
+
+.PHONY: ci $(addprefix ci-part-,$(CI_PARTS))
 ci:
-	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory eco1-bench
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory checks checks-fail check-floorplan-fails
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@begin=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) --output-sync=target \
+	    $(addprefix ci-part-,$(CI_PARTS)) || status=1; \
+	echo; printf '%-18s %6s %8s\n' Part Exit Seconds; \
+	for part in $(CI_PARTS); do \
+	    if read code seconds < $(CI_RESULTS)/$$part.status; then \
+	        printf '%-18s %6s %8s\n' $$part $$code $$seconds; [ "$$code" = 0 ] || status=1; \
+	    else printf '%-18s %6s\n' $$part "none"; status=1; fi; \
+	done; \
+	echo; echo "Open items that sign-off reported:"; \
+	grep -h "^OPEN \|\[open: " $(CI_RESULTS)/*.log || echo "none"; \
+	echo; echo "ci: $(words $(CI_PARTS)) parts in $$(( $$(date +%s) - begin )) s, exit $$status"; \
+	exit $$status
+
+ci-part-base-bench:
+	$(call CI_PART,base-bench,$(CI_MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_JOBS))
+
+ci-part-eco1-bench:
+	$(call CI_PART,eco1-bench,$(CI_MAKE) eco1-bench SIGNOFF_JOBS=1)
+
+ci-part-grade-bench:
+	$(call CI_PART,grade-bench,$(CI_MAKE) GRADE=1200 SIGNOFF_JOBS=1 ci-grade)
+
+ci-part-base-flow:
+	$(call CI_PART,base-flow,$(CI_MAKE) THREADS=$(CI_THREADS) ci-flow)
+
+ci-part-own-checks: ci-part-base-flow
+	$(call CI_PART,own-checks,$(CI_MAKE) THREADS=$(CI_THREADS) checks checks-fail check-floorplan-fails)
+
+ci-part-grade-synth: ci-part-eco1-bench ci-part-grade-bench
+	$(call CI_PART,grade-synth,$(CI_MAKE) eco1-sources && $(CI_MAKE) GRADE=1200 THREADS=$(CI_THREADS) synth)
+
+ci-part-grade-early: ci-part-grade-synth
+	$(call CI_PART,grade-early,$(CI_MAKE) GRADE=1200 THREADS=$(CI_THREADS) grade-early)
+
+ci-part-grade-sdc-fails: ci-part-grade-early
+	$(call CI_PART,grade-sdc-fails,$(CI_MAKE) GRADE=1200 THREADS=$(CI_THREADS) check-grade-sdc-fails)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
 
 # Synthesis through GDS and the hand-off views, the sign-off command, the
 # design's own checks, the read-back of the timing models, their comparison

@@ -333,12 +333,18 @@ checks.
 ## Use
 
 The project needs the `signoff` command (the sign-off checks), the tools that
-tools/README.rst lists, and Verilator. `make ci` is the test command: it runs
-the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, the
-checks `lock`, `design` and `bench` of ECO 1, then
-the flow through placement with equivalence, the early sign-off on the placed
-DEF, the floorplan check, and the design's own checks with their failing
-cases, among them the proof of the RTL against release 1.0. `make signoff`
+tools/README.rst lists, and Verilator. `make ci` is the test command. Its
+parts run side by side within 8 cores: the sign-off checks `lock`, `design`,
+`bench`, `coverage` and `mutants` of the base, the checks `lock`, `design`
+and `bench` of ECO 1 and of the 1.2 GHz grade, the flow through placement
+with equivalence, the early sign-off on the placed DEF and the floorplan
+check, then the design's own checks with their failing cases, among them the
+proof of the RTL against release 1.0, and the grade's synthesis with the
+early sign-off of its netlist and the failing case of a 943 ps crossing
+bound. It ends with each part's exit status and time and passes only when
+every part passes. The grade's `config` bench run is an open item of
+signoff/pending, which sign-off reports as OPEN without failing, and CI
+prints that line again at the end. `make signoff`
 builds the level from a clean checkout to GDS, the ECO, recovery and
 threshold swap rounds included, and the hand-off views, runs the whole
 sign-off (`RECORD=1`
