@@ -31,6 +31,7 @@ P17    787587d     ECO GDS       52,659          +33.3     0         +10.1    0 
 P18    15c68a5     grade GDS     52,701          +24.8     0         +8.5     0         0      n/r             n/r     p18_speed_grade.rst
 P19    12b06d4     grade GDS     52,693          +17.5     0         +13.6    0         0      10,208          56.6%   p18_speed_grade.rst
 P20    63afc75     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p18_speed_grade.rst
+P21    711720e     CI            n/a             n/a       n/a       n/a      n/a       n/a    n/a             n/a     p21_ci_by_part.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -55,4 +56,7 @@ equivalence checks use, as the ECO keeps the netlist of release 1.1 and adds
 172 cells to it.
 Runs P18 to P20 laid out the 1.2 GHz speed grade at 833 ps in three
 attempts; their setup and hold are sign-off's, and none of them is signed
-off, as the testbench's configuration run fails at that period.
+off, as the testbench's configuration run fails at that period. Run P21 ran
+CI from two clean clones with its parts side by side (577 s and 534 s) and
+built no layout; it ran the branch commit ae17cf9, which main carries as
+711720e.

@@ -63,7 +63,8 @@ Utilization                n/r          56.6%        56.6%
 Synthesized cells          52,701       52,693       52,693
 =========================  ===========  ===========  ===========
 
-n/r: not read from that run's report. The base synthesizes to 53,227 cells
+n/r: not read from that run's report. P18's synthesized count is the
+synthesis log's; P19's and P20's are sign-off's count of the same netlist. The base synthesizes to 53,227 cells
 and ECO 1 to 52,659.
 
 3. What failed or went unchecked

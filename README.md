@@ -191,6 +191,34 @@ a clock insertion moves, an SS output delay grows or an FF output delay
 shrinks by more than 5 ps, or if a clock's minimum period exceeds its
 period. doc/integration.rst describes the block for chip integration.
 
+## Speed grade giewont_cet_1200 (work toward release 1.3, open)
+
+The speed grade lays out the function of release 1.2 anew at a core clock of
+1.2 GHz (833 ps at SS) in the released outline and pins
+(specification, section 12). `make GRADE=1200 gds` builds it in
+build/g1200 from the patched sources of ECO 1, with its own clock file
+(constraints/clock_1200.sdc), settings file (flow/settings_1200.tcl), design
+file (grade/design.json), feed points (signoff/power_sources_1200.toml) and
+views (views/giewont_cet_1200/); `make GRADE=1200 grade-chain` signs it off
+with signoff/giewont_cet_1200.toml and runs its own checks. The base and
+ECO 1 build as before: the base's final DEF built at commit 63afc75 is
+byte-equal to the one built at commit 12b06d4. Their record checks have not
+been run against runs P13 and P16 since these changes.
+
+Its best layout so far is that of run P20 (commit 63afc75,
+runs/p18_speed_grade.rst). Sign-off read setup +15.1 ps at SS, hold
++13.2 ps at FF, 24.93 mW of standard-cell power against the 26.7 mW bound,
+and drops of 1.87% on VDD and 1.33% on VSS. It is not signed off:
+
+| Item | State |
+|---|---|
+| Configuration run of the testbench at 833 ps | fails on the RTL, synthesized and final netlists; the testbench, which stays as released, sizes its sweep and watchdog for 943 ps; open in signoff/pending |
+| Coverage and mutant analysis | cannot start while that run fails; open in signoff/pending |
+| Record of the grade in runs/signoff.csv | not written: no recording run (`make signoff RECORD=giewont_cet_1200`) has been made |
+| Grade's own checks on the routed netlist (scan, capture, reset, SLVT share, floorplan, model read-back, timing record) | not run on run P20's layout, as its sign-off run failed first |
+| Integration and power notes, specification figures of section 12 | still marked as figures to come |
+| Release 1.3 | not declared |
+
 ## Release
 
 Release 1.2 is commit 787587d, whose message declares it. It
