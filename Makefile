@@ -163,10 +163,11 @@ signoff-run: gds $(if $(ECO),synth,power-sources)
 # ============================================================================
 
 PICTURE_DEF ?= $(BUILD)/flow/6_final.def
+PICTURE_PNG ?= doc/layout.png
 
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) \
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture.tcl
 
 # ============================================================================

@@ -156,7 +156,7 @@ No.   Failing case                                            Severity  Fix     
 ====  ======================================================  ========  ===========================================================  ==============================================
 G1    CI took 18.7 to 21.1 minutes with its parts run one     minor     CI is budgeted by part: the configurations' lock, design     two runs of ``.ci/run`` on a clean clone with
       after another. The grade's lock, design and bench                 and bench run side by side, and the grade's synthesis and    an empty HOME, each part's time printed; CI
-      (about three minutes) and its synthesis and early                 early sign-off beside the base's flow through placement. No  record runs/p19_ci_by_part.rst
+      (about three minutes) and its synthesis and early                 early sign-off beside the base's flow through placement. No  record "P21: CI budgeted by part"
       sign-off push it past the 20 minutes of the statement             check is dropped.
       of work.
 G2    943 ps stands in ``clk_period`` and four crossing       serious   One period per configuration, in a clock file that every     the grade's early sign-off in CI in both
@@ -177,7 +177,7 @@ G4    signoff/power_sources.toml is written from the base's   serious   Each con
       under the drop of the base and ECO 1 (1.66%), by
       whichever chain runs last.
 G5    ``make signoff RECORD=1`` passed ``--record`` to every  serious   RECORD names the configurations that record. The job's       the job's record run, run
-      configuration, and a recording run writes its figures             record run records the grade alone, while the base and ECO   [[FIGURE: record run]]: ``record`` passes for
+      configuration, and a recording run writes its figures             record run records the grade alone, while the base and ECO   P22: ``record`` passes for
       without comparing them. A change of the shared scripts            1 compare with runs P13 and P16, and their final DEFs equal  the base and ECO 1, and runs/signoff.csv
       that moved the base's hold from +10.3 to +9.0 ps would            run P17's.                                                   changes only in the grade's rows
       be written into runs/signoff.csv and then found equal

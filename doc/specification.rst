@@ -747,7 +747,10 @@ Committed views         ``views/giewont_cet_1200/``
 
 The grade runs the block's stages from synthesis to the final database,
 the recovery round and threshold swap included. Synthesis targets the
-period of the clock file, and the settings file holds release 1.1's values.
+period of the clock file, and the settings file holds release 1.1's values
+except the scan order, the site of the SRAM clock buffers, the recovery
+round's hold margin and port paths, and the swap's register hold floor
+(section 12.5).
 Each layout is judged by path class at placement and global route (``make
 GRADE=1200 stage-paths``) before it is routed.
 
@@ -757,8 +760,26 @@ with 11,426 registers. On the stages' own estimates its datapath missed by
 global route after the tree's repair, the datapath by +16.0 ps. By the
 flow's figures the final layout held +21.0 ps of setup at SS and +9.8 ps of
 hold at FF, 0.2 ps short of the target, with 12.86% SLVT and 8,633 hold
-buffers, more than release 1.1's 8,431. Its sign-off gave
-[[FIGURE: setup, hold and power of run P18 at sign-off]].
+buffers, more than release 1.1's 8,431. Its sign-off gave setup +24.8 ps at
+SS and hold +8.5 ps at FF, the worst hold on ``scan_in[0]`` into a port
+register that the recovery round had left alone, and a drop of 2.19% on
+VSS at a clock buffer at the top of the channel between the first two
+channel banks.
+
+The second layout, run P19 (commit 12b06d4), stitched the chains by
+clock-gate group and let the recovery round repair port paths to 12 ps.
+The hold buffers fell to 6,071 and hold rose to +13.6 ps, but the drop on
+VSS stayed at 2.21%, at the same place: the tree step had put the SRAM
+clock buffers of ``chan_bank0``, ``chan_bank1`` and ``tone_buf2`` at one
+register there, the one of each leaf nearest to its SRAM's clock pin.
+
+The third layout, run P20 (commit 63afc75), places each SRAM clock buffer
+at its own clock pin. The drop on VSS fell to 1.33%, with VDD's worst point
+at 1.87% at the grid memory, and every layout check of sign-off passed. Run
+P22, the recording run, rebuilt this layout from the same settings with
+the same figures. The runs are described in the run records "P18 to P20:
+Layouts of the speed grade at 833 ps" and "P22: Recording run of the speed
+grade".
 
 12.5 Settings of the grade
 --------------------------
@@ -772,16 +793,20 @@ Synthesis       cells left out        tiny cells, DFFHQx4, scan flops, ICGx2
                                       to ICGx8, every SLVT cell
 Layout          cells left out        tiny cells, every RVT cell, DFFHQx4,
                                       SDFL, ICG
-Scan stitch     chain order           [[FIGURE: stitch order of the chains]]
+Scan stitch     chain order           by clock-gate group within each band
+                                      (``clock_gate``; the base: by location)
 Placement       density               0.60
 Clock tree      buffers               BUFx4 to BUFx12 (LVT), BUFx12 root
 Clock tree      skew bound            15 ps
+Clock tree      SRAM clock buffers    at the SRAM's clock pin (``clock_pin``;
+                                      the base: at the nearest register)
 Tree repair     slew, setup, hold     20%, 0 ps, 5 ps
 Global route    slew, setup, hold     10%, 0 ps, 5 ps
 ECO round       hold margin           5 ps
-Recovery round  hold margin           10 ps
+Recovery round  hold margin           12 ps, port paths included (the
+                                      base: 10 ps, port paths kept)
 Threshold swap  setup floors          40 ps SLVT to LVT, 100 ps LVT to RVT
-Threshold swap  register hold floor   10 ps
+Threshold swap  register hold floor   12 ps (the base: 10 ps)
 ==============  ====================  ======================================
 
 12.6 Targets
@@ -790,22 +815,37 @@ Threshold swap  register hold floor   10 ps
 The targets of the grade are listed in the following table. Every other
 target of this specification applies at the grade's period.
 
-============================  ===============================  ====================================
-Figure                        Target                           Measured
-============================  ===============================  ====================================
-Setup at SS, ``clk`` 833 ps   no negative slack in any mode,   [[FIGURE: setup slack at SS]]
-                              slack recorded
-Hold at FF                    at least +10 ps on every path,   [[FIGURE: hold slack at FF]]
-                              port paths included
-Standard-cell workload power  at most 26.7 mW, hold buffers    [[FIGURE: standard-cell power]]
-                              included
-Standard-cell leakage at SS   recorded                         [[FIGURE: leakage at SS, 100 C]]
-Hold buffers                  fewer than 8,431, recorded by    [[FIGURE: hold buffers by class]]
-                              class
-SLVT share                    at most 28%, on the final DEF    [[FIGURE: SLVT share, final DEF]]
-Static IR drop                within 2% per rail               [[FIGURE: drop on VDD and VSS]]
-Starting utilization          at most 54%, final recorded      [[FIGURE: starting and final]]
-============================  ===============================  ====================================
+================================  ===============================  =========================================
+Figure                            Target                           Measured in run P22
+================================  ===============================  =========================================
+Setup at SS, ``clk`` 833 ps       no negative slack in any mode,   +15.1 ps (func), +667.2 ps (shift); worst
+                                  slack recorded                   path in the datapath of ``u_doppler``,
+                                                                   worst input path +33.5 ps
+Hold at FF                        at least +10 ps on every path,   +13.2 ps in both modes over every path;
+                                  port paths included              outputs +41.0 ps; +33.5 ps at SS
+Standard-cell workload power      at most 26.7 mW, hold buffers    24.93 mW (78.63 mW in all)
+                                  included
+Standard-cell leakage at SS       recorded                         1.083 mW at SS, 100 C (release 1.1:
+                                                                   0.642 mW)
+Hold buffers                      fewer than 8,431, recorded by    6,102: 2,505 scan link, 389 port, 3,208
+                                  class                            functional (release 1.1: 5,474, 386,
+                                                                   2,571)
+SLVT share                        at most 28%, on the final DEF    15.06% (9,854 of 65,427 standard cells)
+Static IR drop                    within 2% per rail               1.87% VDD, 1.33% VSS
+Starting utilization              at most 54%, final recorded      52.85% at the floorplan, 54.8% after
+                                                                   placement, 56.56% final
+Function                          every bench run of ECO 1 passes  11 of 12 runs pass on the RTL, the
+                                  on the RTL, the synthesized and  synthesized and the final netlists;
+                                  the final netlists; coverage     ``config`` fails; coverage and mutants
+                                  and mutants at their targets     not run (open)
+================================  ===============================  =========================================
+
+Every figure of the table meets its target but the function's. The grade
+is not signed off: the testbench, which stays as released, sizes its
+configuration run for the 943 ps clock, and that run fails at 833 ps on the RTL, the synthesized and
+the final netlists, so the coverage and mutant analyses cannot start. These
+items stand open in the list of open items of sign-off, and the grade is
+signed off without the release bars.
 
 Release 1.0's standard cells drew 23.63 mW at 1.06 GHz, or 22.3 pJ a
 cycle. At the same energy a cycle the grade draws 23.63 x 1.2 / 1.06 =

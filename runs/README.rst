@@ -32,6 +32,7 @@ P18    15c68a5     grade GDS     52,701          +24.8     0         +8.5     0 
 P19    12b06d4     grade GDS     52,693          +17.5     0         +13.6    0         0      10,208          56.6%   p18_speed_grade.rst
 P20    63afc75     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p18_speed_grade.rst
 P21    711720e     CI            n/a             n/a       n/a       n/a      n/a       n/a    n/a             n/a     p21_ci_by_part.rst
+P22    3a19082     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p22_record_grade.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -60,3 +61,7 @@ off, as the testbench's configuration run fails at that period. Run P21 ran
 CI from two clean clones with its parts side by side (577 s and 534 s) and
 built no layout; it ran the branch commit ae17cf9, which main carries as
 711720e.
+Run P22, ``make signoff RECORD=giewont_cet_1200`` on commit 3a19082,
+rebuilt all three layouts on a new machine, wrote the grade's figures into
+signoff.csv and compared the base's and ECO 1's with those of runs P13 and
+P16; its row gives the grade, whose layout and figures equal run P20's.

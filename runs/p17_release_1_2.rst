@@ -3,8 +3,8 @@ P17: Release run of release 1.2 (ECO 1)
 =========================================
 
 Run P17 is the release run of release 1.2: ``make signoff RELEASE=1`` from a
-clean clone of commit 787587d, with ``../shared`` beside it, an empty HOME
-and a build folder that started empty. It rebuilt the base design from RTL
+clean clone of commit 787587d, with the reference copy of the locked files
+beside it, an empty HOME and a build folder that started empty. It rebuilt the base design from RTL
 to GDS, its hand-off views and ECO 1's stages on the base's routed database,
 then ran both chains side by side, with the two sign-off runs one after the
 other under the lock of ``make signoff`` (each with ``-j 8``). It took

@@ -79,5 +79,5 @@ and ECO 1 to 52,659.
   stopped before the grade's own checks on the routed netlist (scan shift and
   capture, reset, SLVT share on the final DEF, floorplan, model read-back and
   timing record). They have not run on this layout.
-- Run P20's sign-off ran without the shared lock folder beside the clone, so
-  its lock check was not applicable there. Run P19's passed.
+- Run P20's sign-off ran without the reference copy of the locked files
+  beside the clone, so its lock check was not applicable there. Run P19's passed.

@@ -4,7 +4,7 @@ P21: CI budgeted by part
 
 Run P21 ran ``.ci/run`` twice on clean clones of a branch at ae17cf9, whose
 CI changes main carries as commits 2e36775 and 711720e, with
-``../shared`` beside each, an empty HOME and a build folder that started
+the reference copy of the locked files beside each, an empty HOME and a build folder that started
 empty. Both runs passed (exit 0), in 577 s (run A) and 534 s (run B),
 against the 20 minutes of the statement of work and the 18.7 and
 19.3 minutes that the parts took one after another before the speed grade

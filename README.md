@@ -7,37 +7,46 @@ channel banks, corrects each data symbol's common phase and gain from its 16
 pilots, refines the channel of every data tone from the points that the LDPC
 decoder re-encodes, and sends every tone with its channel to the MIMO
 equalizer. It is hardened flat on ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
-100 C) with eight SRAM macros.
+100 C) with eight SRAM macros, and a speed grade, giewont_cet_1200, lays the
+same function out at 1.2 GHz (833 ps at SS) in the same outline and pins.
 
 ![Layout of giewont_cet: tone buffers on the west edge, channel banks along the north edge, grid memory on the east edge, logic in the southern half](doc/layout.png)
 
 The picture is made by `make picture PICTURE_DEF=build/eco1/6_final.def` from the final DEF of release 1.2 (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: release 1.2 (ECO 1) is signed off: its release run, run P17
-(`make signoff RELEASE=1` from a clean clone of commit 787587d), ended in
-SIGNOFF PASS for both configurations and make ended with exit 0; one own
-check is a listed miss.** Release 1.2 adds the pilot gain read-back
-registers GAIN0 and GAIN1 (Interface Specification, section 4.2) as a
-functional ECO on the routed layout of release 1.1: 172 cells are added in
-free sites, no base cell moves, and the outline, pins, clock tree, scan
-chains and timing models of release 1.0 are kept. In run P17 the base
-passed 30 checks with its figures equal to run P13's, and ECO 1 passed 31,
-`frozen` and `record` among them, with its figures equal to run P16's
-(runs/p17_release_1_2.rst). Every own check, the model read-back, the
-comparison with release 1.0, the timing record and the proof of ECO 1's RTL
-against release 1.1 passed after them. That proof is made by Yosys and ABC
-standing in for the equivalence checker, whose own proof was undecided and
-is the miss listed in signoff/pending (Known weaknesses). Run P16, `make
-signoff RECORD=1` on commit b3073c3, recorded the ECO's figures first.
-The ECO has a sign-off configuration of its own,
+**Status: release 1.3 is declared by the commit that carries this text; its
+release run is still to be made. It adds the speed grade giewont_cet_1200,
+which meets every timing, power, drop and layout target at 833 ps but is
+not signed off: the testbench, which stays as released, fails its
+configuration run at that clock, so sign-off ends OPEN for the grade. The
+base (release 1.1) and ECO 1 (release 1.2) stay signed off.** In run P22,
+`make signoff RECORD=giewont_cet_1200` on commit 3a19082, the base ended in
+SIGNOFF PASS (30 checks) and ECO 1 in SIGNOFF PASS (31 checks), each
+`record` check comparing its figures with runs P13 and P16 and passing, and
+the grade in SIGNOFF OPEN: 25 checks passed, and `bench`, `gatesim`,
+`coverage` and `mutants` stand open in signoff/pending on the one
+configuration run (run record "P22: Recording run of the speed grade").
+The grade's figures were written into runs/signoff.csv; the base's and
+ECO 1's rows did not change. The grade's own checks on its routed netlist
+passed after it, except the failing case of its SLVT share, which passed a
+broken DEF, so make ended with exit 2 on that one part; mended in commit
+7681a59, the case was run again on the same DEFs and failed as it must
+(Known weaknesses).
+
+Release 1.2 adds the pilot gain read-back registers GAIN0 and GAIN1
+(Interface Specification, section 4.2) as a functional ECO on the routed
+layout of release 1.1: 172 cells are added in free sites, no base cell
+moves, and the outline, pins, clock tree, scan chains and timing models of
+release 1.0 are kept. The ECO has a sign-off configuration of its own,
 signoff/giewont_cet_eco1.toml, with the block's limits, a frozen table and
-the job's goals; `make signoff` runs the base and the ECO side by side, their two sign-off
-runs one after the other.
-Timing, power and drop that touch the SRAMs rest on their typical-only views
-and the specification's power estimates, so they are estimates.
-signoff/pending holds the one open own check. The releases and their
-sign-off runs are named under "Release" below; what is known to be weak is
-listed at the end.
+the job's goals, and the grade has signoff/giewont_cet_1200.toml; `make
+signoff` runs the three side by side, their sign-off runs one after the
+other. Timing, power and drop that touch the SRAMs rest on their
+typical-only views and the specification's power estimates, so they are
+estimates. signoff/pending holds the open items: one own check of ECO 1 and
+the grade's configuration run with what follows from it. The releases and
+their sign-off runs are named under "Release" below; what is known to be
+weak is listed at the end.
 
 ## RTL freeze
 
@@ -191,35 +200,67 @@ a clock insertion moves, an SS output delay grows or an FF output delay
 shrinks by more than 5 ps, or if a clock's minimum period exceeds its
 period. doc/integration.rst describes the block for chip integration.
 
-## Speed grade giewont_cet_1200 (work toward release 1.3, open)
+## Release 1.3: speed grade giewont_cet_1200
 
 The speed grade lays out the function of release 1.2 anew at a core clock of
-1.2 GHz (833 ps at SS) in the released outline and pins
+1.2 GHz (833 ps at SS, 0.63 V, 100 C) in the released outline and pins
 (specification, section 12). `make GRADE=1200 gds` builds it in
 build/g1200 from the patched sources of ECO 1, with its own clock file
 (constraints/clock_1200.sdc), settings file (flow/settings_1200.tcl), design
 file (grade/design.json), feed points (signoff/power_sources_1200.toml) and
 views (views/giewont_cet_1200/); `make GRADE=1200 grade-chain` signs it off
 with signoff/giewont_cet_1200.toml and runs its own checks. The base and
-ECO 1 build as before: the base's final DEF built at commit 63afc75 is
-byte-equal to the one built at commit 12b06d4. Their record checks have not
-been run against runs P13 and P16 since these changes.
+ECO 1 build as before: in run P22 their final DEFs were byte-equal to
+those built on the same machine from commit 787587d, the commit of run
+P17, and both `record` checks passed against runs P13 and P16.
 
-Its best layout so far is that of run P20 (commit 63afc75,
-runs/p18_speed_grade.rst). Sign-off read setup +15.1 ps at SS, hold
-+13.2 ps at FF, 24.93 mW of standard-cell power against the 26.7 mW bound,
-and drops of 1.87% on VDD and 1.33% on VSS. It is not signed off:
+The grade was laid out three times (runs P18 to P20, run record "P18 to
+P20: Layouts of the speed grade at 833 ps"): the first stitched the scan
+chains by location and left hold at +8.5 ps on a port path; the second
+stitched them by clock-gate group, which cut the hold buffers from 8,633 to
+6,071, and repaired port paths to 12 ps, but its VSS drop was 2.21% where
+three SRAM clock buffers met on one register; the third puts each SRAM
+clock buffer at its own clock pin. Run P22 rebuilt the third from commit
+3a19082 with the same figures. Its targets are listed in the following
+table.
 
-| Item | State |
-|---|---|
-| Configuration run of the testbench at 833 ps | fails on the RTL, synthesized and final netlists; the testbench, which stays as released, sizes its sweep and watchdog for 943 ps; open in signoff/pending |
-| Coverage and mutant analysis | cannot start while that run fails; open in signoff/pending |
-| Record of the grade in runs/signoff.csv | not written: no recording run (`make signoff RECORD=giewont_cet_1200`) has been made |
-| Grade's own checks on the routed netlist (scan, capture, reset, SLVT share, floorplan, model read-back, timing record) | not run on run P20's layout, as its sign-off run failed first |
-| Integration and power notes, specification figures of section 12 | still marked as figures to come |
-| Release 1.3 | not declared |
+| Target | Release 1.1 / 1.2 | Required | Grade (run P22) | State |
+|---|---|---|---|---|
+| Setup at SS, `clk` 833 ps | +33.3 ps at 943 ps | no negative slack in any mode | +15.1 ps (func, a `u_doppler` datapath), +667 ps (shift) | met |
+| Hold at FF | +10.1 ps | at least +10 ps on every path, port paths included | +13.2 ps (both modes; +33.5 ps at SS) | met |
+| Function | release 1.2 | every bench run of ECO 1 on the RTL, synthesized and final netlists; coverage and mutants at their targets | 11 of 12 runs pass on all three; `config` fails at 833 ps (the testbench sizes it for 943 ps); coverage and mutants do not start | open |
+| Outline, pins, pin order, LEF footprint | release 1.0 | unchanged | LEF abstract equal to release 1.1's; floorplan check passes | met |
+| Standard-cell workload power | 21.19 mW at 1.06 GHz | at most 26.7 mW | 24.93 mW (78.63 mW in all) | met |
+| Standard-cell leakage at SS, 100 C | 0.642 mW | recorded | 1.083 mW | recorded |
+| Hold buffers | 8,431 (5,474 scan link, 386 port, 2,571 functional) | fewer, recorded by class | 6,102 (2,505 scan link, 389 port, 3,208 functional) | met |
+| SLVT share | 4.9% final | at most 28%, on the final DEF | 15.06% final (`make GRADE=1200 check-slvt`) | met |
+| Static IR drop | 1.66% VDD | within 2% per rail | 1.87% VDD, 1.33% VSS | met |
+| Starting utilization | 52.9% | at most 54%, final recorded | 52.85% at the floorplan, 56.56% final | met |
+| Synthesis | 53,227 (base), 52,659 (ECO 1) | recorded, under the locked ceiling | 52,693 cells, 11,426 registers | recorded |
+| Timing models | release 1.0 | built, committed, read back | committed in views/giewont_cet_1200/; read back at 342 ports within 8 ps (optimistic) and 30 ps (pessimistic); `clk` minimum period 821.7 ps at SS | met |
+
+![Layout of giewont_cet_1200: the released macro places and straps, with the grade's own cells](doc/layout_1200.png)
+
+The picture is made by `make picture PICTURE_DEF=build/g1200/6_final.def
+PICTURE_PNG=doc/layout_1200.png` from the grade's final DEF of run P22.
+
+The grade's clock tree and port paths are new, so its port arcs differ from
+release 1.0's by up to 121 ps at SS, and a chip on the grade is timed with
+its own models (Giewont-CET Integration Notes, section 12). The grade is
+signed off without the release bars, which admit no open item (`make
+signoff RELEASE=1` names it in RELEASE_OPEN); the bars apply to the base
+and ECO 1.
 
 ## Release
+
+Release 1.3 is the commit whose message declares it, the one that carries
+this text. It adds the speed grade giewont_cet_1200, its configuration,
+settings, views and figures in runs/signoff.csv (run P22), and leaves the
+base (release 1.1) and ECO 1 (release 1.2) as they were. The grade is
+delivered with its figures and is not signed off (Release 1.3 above). Its
+release run is still to be made: `make signoff RELEASE=1` from a clean
+clone of that commit with an empty HOME, the release bars applying to the
+base and ECO 1 and not to the grade.
 
 Release 1.2 is commit 787587d, whose message declares it. It
 carries ECO 1 on the layout of release 1.1, its views in views/eco1/ and its
@@ -340,6 +381,28 @@ checks.
   to 15 edges after that pilot may do either (Interface Specification,
   section 4.2). No sign-off mutant falls in the new logic; the bench's new
   runs were seen to fail on hand-made mutants of it.
+- The speed grade is not signed off. The testbench, which stays as
+  released, sizes its `config` run for the 943 ps clock: at 833 ps its
+  configuration-window sweep completes no PILOT_SIGN write in the window
+  that it expects and the run reaches its 280,000-cycle watchdog, as each
+  APB access takes 9.6 core cycles instead of 8.5. The run fails on the
+  RTL, the synthesized and the final netlists, and coverage and the mutant
+  analysis do not start; these are the grade's rows of signoff/pending. The
+  design applied every write of the sweep as the ordering rules require.
+  Closing them needs a testbench sized for the period, which this release
+  does not change.
+- No check reads the `clk` minimum period of the grade's SS model (821.7 ps
+  against 833 ps in run P22); it was read from the arc report of `make
+  GRADE=1200 grade-views-report`, which judges no change. The grade's port
+  arcs differ from release 1.0's by up to 121 ps at SS, so `make
+  check-views-release` is not run on the grade.
+- The failing case of the SLVT share counted only LVT and SLVT cells, so on
+  the grade's final DEF, where the threshold swap leaves RVT cells, it
+  reached 18.5% and the check passed it in run P22. Mended in commit
+  7681a59, it reaches 29% of all standard cells and the check fails on it,
+  on the grade's final DEF and on the base's placed DEF.
+- The grade's standard-cell leakage at SS, 100 C, is 1.083 mW against 0.642
+  mW in release 1.1, with 15.1% of its cells in SLVT on its final DEF.
 
 ## Layout of the repository
 
@@ -375,11 +438,14 @@ signoff/pending, which sign-off reports as OPEN without failing, and CI
 prints that line again at the end. `make signoff`
 builds the level from a clean checkout to GDS, the ECO, recovery and
 threshold swap rounds included, and the hand-off views, runs the whole
-sign-off (`RECORD=1`
-records its figures in runs/signoff.csv, `RELEASE=1` adds the release
-bars), then the own checks on the routed netlist, the read-back of the
-timing models, their comparison with those of release 1.0 and the timing
-record. The same command builds ECO 1 from the base's routed database and
-signs it off under signoff/giewont_cet_eco1.toml beside the base, with its
-own checks, model read-back and comparisons (`make ECO=eco1 TARGET` builds
-one target of the ECO). `make place` builds the placed design.
+sign-off (`RECORD=NAME` records the figures of the configurations that it
+names in runs/signoff.csv, and the others compare theirs with it;
+`RELEASE=1` adds the release bars to every configuration but those of
+RELEASE_OPEN, the speed grade), then the own checks on the routed netlist,
+the read-back of the timing models, their comparison with those of release
+1.0 and the timing record. The same command builds ECO 1 from the base's
+routed database and the speed grade from its own synthesis, and signs each
+off under its own configuration beside the base, with its own checks and
+model read-back (`make ECO=eco1 TARGET` or `make GRADE=1200 TARGET` builds
+one target of either); it took 1 h 49 min in run P22. `make place` builds the
+placed design.
