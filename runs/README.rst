@@ -33,6 +33,7 @@ P19    12b06d4     grade GDS     52,693          +17.5     0         +13.6    0 
 P20    63afc75     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p18_speed_grade.rst
 P21    711720e     CI            n/a             n/a       n/a       n/a      n/a       n/a    n/a             n/a     p21_ci_by_part.rst
 P22    3a19082     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p22_record_grade.rst
+P23    a23dad4     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p23_release_1_3.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -65,3 +66,7 @@ Run P22, ``make signoff RECORD=giewont_cet_1200`` on commit 3a19082,
 rebuilt all three layouts on a new machine, wrote the grade's figures into
 signoff.csv and compared the base's and ECO 1's with those of runs P13 and
 P16; its row gives the grade, whose layout and figures equal run P20's.
+Run P23, the release run of release 1.3 from a clean clone of commit
+a23dad4, rebuilt all three layouts unchanged and compared every
+configuration's figures with signoff.csv; the base and ECO 1 passed with
+the release bars, and the grade, run without them, stays open.

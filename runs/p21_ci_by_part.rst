@@ -69,3 +69,21 @@ with no status, and ``make ci`` exited non-zero.
 Each part's make runs at ``-j 1`` under the make of ``make ci``, which
 prints a warning that it resets the job server. The warning is expected.
 No layout of the grade was built, and no check of ``make signoff`` ran.
+
+4. Later run on the release commit of 1.3
+=========================================
+
+``.ci/run`` on a clean clone of commit a23dad4, with an empty HOME and the
+reference copy of the locked files beside it, passed (exit 0) in 400 s, on
+the machine of runs P22 and P23 while run P23's base layout and sign-off
+ran beside it. Its parts took::
+
+    Part                 Exit  Seconds
+    base-bench              0      321
+    eco1-bench              0       97
+    grade-bench             0       97
+    base-flow               0      285
+    own-checks              0      114
+    grade-synth             0       38
+    grade-early             0       89
+    grade-sdc-fails         0       95

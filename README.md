@@ -14,8 +14,9 @@ same function out at 1.2 GHz (833 ps at SS) in the same outline and pins.
 
 The picture is made by `make picture PICTURE_DEF=build/eco1/6_final.def` from the final DEF of release 1.2 (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: release 1.3 is declared by the commit that carries this text; its
-release run is still to be made. It adds the speed grade giewont_cet_1200,
+**Status: release 1.3 (commit a23dad4) is made; its release run, run P23,
+ended with exit 0, SIGNOFF PASS for the base and ECO 1 with the release
+bars and SIGNOFF OPEN for the grade. It adds the speed grade giewont_cet_1200,
 which meets every timing, power, drop and layout target at 833 ps but is
 not signed off: the testbench, which stays as released, fails its
 configuration run at that clock, so sign-off ends OPEN for the grade. The
@@ -253,14 +254,23 @@ and ECO 1.
 
 ## Release
 
-Release 1.3 is the commit whose message declares it, the one that carries
-this text. It adds the speed grade giewont_cet_1200, its configuration,
-settings, views and figures in runs/signoff.csv (run P22), and leaves the
-base (release 1.1) and ECO 1 (release 1.2) as they were. The grade is
-delivered with its figures and is not signed off (Release 1.3 above). Its
-release run is still to be made: `make signoff RELEASE=1` from a clean
-clone of that commit with an empty HOME, the release bars applying to the
-base and ECO 1 and not to the grade.
+Release 1.3 is commit a23dad4, whose message declares it. It adds the
+speed grade giewont_cet_1200, its configuration, settings, views and
+figures in runs/signoff.csv (run P22), and leaves the base (release 1.1)
+and ECO 1 (release 1.2) as they were. The grade is delivered with its
+figures and is not signed off (Release 1.3 above). Its release run is run
+P23: `make signoff RELEASE=1` from a clean clone of that commit with an
+empty HOME ended with exit 0 after 1 h 47 min. The base (30 checks passed)
+and ECO 1 (31) ended in SIGNOFF PASS with the release bars, and the grade,
+run without them as RELEASE_OPEN names it, in SIGNOFF OPEN (26 passed;
+bench, gatesim, coverage and mutants open on the testbench's configuration
+run). Every `record` check compared its figures with runs/signoff.csv and
+passed: the base's with run P13's, ECO 1's with run P16's and the grade's
+with run P22's. Every own check, model read-back, comparison with release
+1.0, timing record and the proof of ECO 1 against release 1.1 passed after
+them, and the three final DEFs were byte-equal to those of run P22
+(run record "P23: Release run of release 1.3"). CI passed on a clean clone
+of the same commit with an empty HOME in 400 s.
 
 Release 1.2 is commit 787587d, whose message declares it. It
 carries ECO 1 on the layout of release 1.1, its views in views/eco1/ and its
