@@ -81,11 +81,18 @@ are taken into the input skid buffer, and the stream waits at the third:
 * the first HE-LTF symbol of a group waits until every earlier data symbol
   has been output and no update is in progress.
 
+A packet whose first beat cuts a waiting symbol after that symbol's first
+beat can wait at its own second beat.
+
 With programmed pilots in adjacent bins the block can also lower
-``s_tone_tready`` for a cycle inside a symbol while its pilot channel reads
-queue. The standard pilot positions never do. With them, and apart from the
-wait at the third beat of a symbol, ``s_tone_tready`` is high after every
-edge that the global hold does not stop (section 7.1).
+``s_tone_tready`` inside a symbol while its pilot channel reads queue, for up
+to 5 cycles at a time. Where the highest pilot lies in the last bins of a
+symbol and three pilots in the first bins, the next data symbol's first
+pilot reads wait for the solve, and the drop lasts up to 32 cycles. With
+either number of lanes, a symbol loses at most 55 cycles in this way. The
+standard pilot positions never lower it. With them, and apart from the wait
+at the third beat of a symbol, ``s_tone_tready`` is high after every edge
+that the global hold does not stop (section 7.1).
 
 Within a symbol, gaps in ``s_tone_tvalid`` are allowed anywhere.
 
@@ -97,7 +104,8 @@ TONE_FRAME. It changes nothing else. A beat with ``s_tone_tuser`` that is not
 the first beat of a symbol cuts the packet short: the symbol in progress is
 abandoned with no output and no update, the sticky bit TONE_CUT is set, and
 the beat starts a new packet as its first beat. After a core reset, beats are
-accepted and discarded until one carries ``s_tone_tuser``.
+accepted and discarded until one carries ``s_tone_tuser``, and a discarded
+beat sets no status bit.
 
 3. Output and decoder streams
 =============================
@@ -163,8 +171,10 @@ Bits           Field
 
 Registers are 32 bits wide at word addresses. An access takes the APB setup
 phase and an access phase in which ``apb_pready`` stays low until the core
-has answered through the synchronizers, which is 4 to 8 ``pclk`` cycles. An
-address that is not in the map completes with ``apb_pslverr`` and no effect.
+has answered through the synchronizers. The access phase of a mapped address
+lasts 4 to 8 ``pclk`` cycles outside a core reset. An address that is not in
+the map completes with ``apb_pslverr`` and no effect in the first cycle of
+the access phase.
 A write to a read-only register is ignored without an error. Reserved bits
 read 0.
 
@@ -187,7 +197,8 @@ Address  Name          Access  Fields                                           
 0x014    PILOT_SIGN    RW      15:0 sign of pilot p, 1 = -1 (0)                      packet
 0x018    ECC_INJECT    RW      1:0 MODE, 13:8 BIT0, 21:16 BIT1 (0)                   next write
 0x01C    STATUS        W1C     sticky bits, section 4.3                              live
-0x020    TRACK         RO      7:0 λ in force, 11:8 last Doppler index               live
+0x020    TRACK         RO      7:0 λ in force, 11:8 last Doppler index, 0 after a    live
+                               preamble (0)
 0x024    SYMBOLS       RO      output passes completed                               live
 0x028    UPDATES       RO      update passes completed                               live
 0x02C    DROPS         RO      update passes dropped                                 live
@@ -270,7 +281,8 @@ clears a bit. An event in the cycle of the clearing write wins.
 ====  ==============  ===============================================================
 Bit   Name            Set when
 ====  ==============  ===============================================================
-0     PILOT_ZERO      a symbol's pilot sum S or energy E is zero (unity gain used)
+0     PILOT_ZERO      a symbol's pilot sum S or energy E is zero (unity gain used); a
+                      flush solve sets no bit
 1     GRID_ZERO       a midamble's grid energy W is zero (table entry 0 used)
 2     ECC_SINGLE      a tone buffer read corrected one bit
 3     ECC_DOUBLE      a tone buffer read found a double error
@@ -279,7 +291,8 @@ Bit   Name            Set when
 6     TONE_CUT        ``s_tone_tuser`` arrived inside a symbol
 7     REENC_FRAME     ``s_reenc_tlast`` or ``s_reenc_tuser`` disagreed with the count
 8     UPDATE_DROPPED  an update was dropped ahead of an HE-LTF group
-9     HOLD_LONG       the global hold lasted longer than 2,048 cycles
+9     HOLD_LONG       the global hold lasted longer than 2,048 cycles, once a hold, on
+                      its 2,049th cycle
 ====  ==============  ===============================================================
 
 5. Resets
@@ -307,10 +320,14 @@ again. Then:
 
 A core reset is seen by the APB side through a reset-seen level that the core
 raises in reset and holds until the APB side has echoed it, so even a
-one-cycle pulse is seen. An access in flight, or begun while the APB side
-sees that level, completes with ``apb_pslverr`` and no effect. The core
-serves no request while the level is set, and afterwards only once it has
-seen the request low after the level cleared.
+one-cycle pulse is seen. An access that the core has not served when the reset
+reaches it, or that begins while the APB side sees that level, completes with
+``apb_pslverr`` and no effect. An access that completes within three ``pclk``
+cycles and two ``clk`` cycles after R0 may have been served before the reset
+and completes without ``apb_pslverr``. The reset then returns a written
+register to its reset value, and a read returns the value from before the
+reset. The core serves no request while the level is set, and afterwards only
+once it has seen the request low after the level cleared.
 
 5.2 APB reset
 -------------

@@ -74,7 +74,8 @@ Each bin is a pilot, a null or a data bin, by the first rule that matches:
 
 With the reset values (DC_LIMIT 2, EDGE_LIMIT 500 and the sixteen HE80 pilot
 positions) a symbol has 980 data bins. The number of data bins, D, is also the
-number of re-encoded points per data symbol.
+number of re-encoded points per data symbol. With D = 0 the decoder returns
+no point, and each update starts without one.
 
 2.3 Packet structure
 --------------------
@@ -86,8 +87,9 @@ follows every M data symbols. The packet ends where the next one starts.
 Data symbols are numbered d = 0, 1, 2 and so on across the whole packet, and
 within their group i = 0, 1, 2 and so on from the HE-LTF group before them.
 
-The configuration of a packet is latched when its preamble's despread starts
-(section 5.2, rule 6). N_LTF is 1, 2 or 4 by the NLTF field. The number of
+The configuration of a packet is the register contents at the handshake of
+its first tone beat, and it takes effect when its preamble's despread starts
+(section 4.2, rule 7). N_LTF is 1, 2 or 4 by the NLTF field. The number of
 active streams is S = min(NSS, N_LTF). Streams at or above S are inactive:
 their channel is zero and they take no update.
 
@@ -290,7 +292,8 @@ order of passes that share a channel word is fixed.
    skid buffer, and the stream waits at the third. A late decoder therefore
    holds the FFT at the start of a symbol, never inside a turnaround.
 5. U(d) starts only after O(d + 1) has started and the first point of d is at
-   the input. Until then it has not started and takes no point.
+   the input, or at once when D = 0. Until then it has not started and takes
+   no point.
 6. An HE-LTF group starts its despread only after O of every earlier data
    symbol has finished and no U is in progress. A U that has not started by
    then is dropped, and its D points are discarded as they arrive. The last
@@ -322,8 +325,8 @@ models drive X after a cycle without an access, and a read issued on the edge
 before the hold would otherwise be lost. The pending access stays in the
 macro's input registers until release.
 
-A hold that lasts longer than 2,048 cycles sets the sticky status bit
-HOLD_LONG.
+A long hold is reported by the sticky status bit HOLD_LONG (Interface
+Specification, section 4.3).
 
 4.4 Turnaround
 --------------

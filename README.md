@@ -84,7 +84,7 @@ from run P13 (commit 7d60212), the sign-off of release 1.1.
 | Hold at SS and FF | uncertainty 8 ps | hold slack +10.3 ps (FF), +28.1 ps (SS) | sign-off slack | met |
 | Modes | func and scan shift at 200 MHz | both timed at SS, TT and FF; shift setup +782 ps | sign-off slack | met |
 | Clock skew and insertion | 40 ps; port registers within 5% of the period | skew 23.7 ps, port registers 6.3 ps from the mean, insertion 298 ps (SS) | sign-off clocks | met |
-| Throughput | output pass at most 2,068 cycles at four lanes | 4,095 cycles at two lanes, 2,047.5 at four | bench workload | met |
+| Throughput | output pass at most 2,068 cycles at four lanes | 4,095 cycles at two lanes (2,047.5 scaled to four lanes) | bench workload | met |
 | Turnaround | at most 34 cycles | 12 (standard pilots), 29 (pilot in bin 1023) | bench workload, errors | met |
 | Stall run | at most 50,000 cycles, bit-identical | 48,122 and 48,563 cycles, bit-identical | bench stalls | met |
 | Size | about 52,000 cells, `LANES` 2 to 4 | 53,227 cells at synthesis, `LANES` = 2 (68,622 at `LANES` = 4, run P12) | sign-off size | met |
