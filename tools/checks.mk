@@ -222,9 +222,9 @@ RTL_RELEASE_CHECK = \
 # ECO 1 against release 1.1
 # ----------------------------------------------------------------------------
 
-# Release 1.1 and the ECO's patched copy are each read with the one wrapper
-# file, whose two blocks hold the four changed modules, and each block is
-# proved equal at its ports from reset.
+# Release 1.1 and the copy with ECO 1's RTL patch alone are each read with
+# the one wrapper file, whose two blocks hold the four changed modules, and
+# each block is proved equal at its ports from reset.
 #
 # eqcheck ended undecided on both blocks (Implementation tools, section 3), so
 # Yosys and ABC stand in (tools/eco1_release_abc.sh): a miter of the two
@@ -258,7 +258,7 @@ ECO1_RELEASE_CHECK = \
     mkdir -p $(ECO1_RELEASE_BUILD); status=0; \
     for block in $(ECO1_RELEASE_BLOCKS); do \
         log=$(ECO1_RELEASE_BUILD)/$$block.log; \
-        if $(call ECO1_ABC_PROOF,$$block,$(ECO1_SOURCES),$(ECO1_RELEASE_BUILD)/$$block) > $$log 2>&1; then \
+        if $(call ECO1_ABC_PROOF,$$block,$(ECO1_ONLY_SOURCES),$(ECO1_RELEASE_BUILD)/$$block) > $$log 2>&1; then \
             grep -h "ABC ended\|^Networks" $$log; \
             echo "PASS  ECO 1 $$block block proved equal to release 1.1 from reset"; \
         else proof=$$?; cat $$log; \
@@ -270,7 +270,7 @@ ECO1_RELEASE_FAILS_CHECK = \
     status=0; \
     for item in $(ECO1_RELEASE_FAILS); do \
         block=$${item%%:*}; name=$${item\#*:}; work=$(CHECKS_BUILD)/$$name; \
-        rm -rf $$work && mkdir -p $$work && cp -r $(ECO1_SOURCES)/rtl $$work/rtl \
+        rm -rf $$work && mkdir -p $$work && cp -r $(ECO1_ONLY_SOURCES)/rtl $$work/rtl \
             && patch -s -p1 -d $$work < tests/cases/$$name.patch || exit 1; \
         $(call ECO1_ABC_PROOF,$$block,$$work,$$work/proof) > $$work.out 2>&1; proof=$$?; cat $$work.out; \
         if [ $$proof -eq 1 ] && grep -q "was asserted in frame" $$work.out; then \
@@ -292,7 +292,7 @@ ECO1_EQCHECK_CHECK = \
     mkdir -p $(ECO1_EQCHECK_BUILD); status=0; \
     for block in $(ECO1_RELEASE_BLOCKS); do \
         log=$(ECO1_EQCHECK_BUILD)/$$block.log; \
-        if $(call ECO1_EQCHECK_PROOF,$$block,$(ECO1_SOURCES),$(ECO1_EQCHECK_BUILD)/$$block) > $$log 2>&1; then \
+        if $(call ECO1_EQCHECK_PROOF,$$block,$(ECO1_ONLY_SOURCES),$(ECO1_EQCHECK_BUILD)/$$block) > $$log 2>&1; then \
             grep -h "eqcheck ended\|Verdict:" $$log; \
             echo "PASS  ECO 1 $$block block proved equal to release 1.1 from reset by eqcheck"; \
         else proof=$$?; cat $$log; \
@@ -321,21 +321,21 @@ check-rtl-release-fails: $(RTL_RELEASE_INPUTS) tests/cases/hold_without_need.pat
 
 # The ECO proof runs in make signoff, not in CI (about 8 minutes with its
 # failing cases).
-check-rtl-release-eco1: $(ECO1_RELEASE_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv
+check-rtl-release-eco1: $(ECO1_RELEASE_INPUTS) $(ECO1_ONLY_SOURCES)/rtl/giewont_cet.sv
 	@$(ECO1_RELEASE_CHECK)
 
-check-rtl-release-eco1-fails: $(ECO1_RELEASE_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv \
+check-rtl-release-eco1-fails: $(ECO1_RELEASE_INPUTS) $(ECO1_ONLY_SOURCES)/rtl/giewont_cet.sv \
     $(foreach item,$(ECO1_RELEASE_FAILS),tests/cases/$(lastword $(subst :, ,$(item))).patch)
 	@$(ECO1_RELEASE_FAILS_CHECK)
 
 .PHONY: check-rtl-release-eco1-eqcheck check-rtl-release-eco1-eqcheck-fails
-check-rtl-release-eco1-eqcheck: $(ECO1_EQCHECK_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv
+check-rtl-release-eco1-eqcheck: $(ECO1_EQCHECK_INPUTS) $(ECO1_ONLY_SOURCES)/rtl/giewont_cet.sv
 	@$(ECO1_EQCHECK_CHECK)
 
-check-rtl-release-eco1-eqcheck-fails: $(ECO1_EQCHECK_INPUTS) $(ECO1_SOURCES)/rtl/giewont_cet.sv \
+check-rtl-release-eco1-eqcheck-fails: $(ECO1_EQCHECK_INPUTS) $(ECO1_ONLY_SOURCES)/rtl/giewont_cet.sv \
     tests/cases/eco1_flush_level.patch
 	rm -rf $(ECO1_FLUSH_LEVEL) && mkdir -p $(ECO1_FLUSH_LEVEL)
-	cp -r $(ECO1_SOURCES)/rtl $(ECO1_FLUSH_LEVEL)/rtl
+	cp -r $(ECO1_ONLY_SOURCES)/rtl $(ECO1_FLUSH_LEVEL)/rtl
 	patch -s -p1 -d $(ECO1_FLUSH_LEVEL) < tests/cases/eco1_flush_level.patch
 	@$(call ECO1_EQCHECK_PROOF,solver,$(ECO1_FLUSH_LEVEL),$(ECO1_FLUSH_LEVEL)/work) > $(ECO1_FLUSH_LEVEL).out 2>&1; \
 	status=$$?; cat $(ECO1_FLUSH_LEVEL).out; \
@@ -385,6 +385,29 @@ check-lanes4-fails: $(RTL_FILES) $(CELL_MODELS) tests/cases/lanes4_group_early.p
 	@mkdir -p $(CHECKS_BUILD)
 	@$(call EXPECT_FAIL,$(call BENCH_CASE,lanes4_group_early,+test=workload +lanes=4), \
 	    $(CHECKS_BUILD)/lanes4_group_early.log,group watcher at four lanes,cycles into a group despread)
+
+# ----------------------------------------------------------------------------
+# Packets longer than 256 data symbols
+# ----------------------------------------------------------------------------
+
+# The testbench's symbols run sends two packets of 258 data symbols, about
+# 2.1 million cycles at two lanes. It runs here on the patched RTL of ECO 1's
+# configuration or the grade, at the period of its design file, and not
+# among sign-off's twelve bench runs, which gate simulation and the mutants
+# repeat many times.
+SYMBOLS_RUN = THREADS=$(THREADS) tools/bench_run.sh $(DESIGN_FILE) $(ECO1_SOURCES) $(1) $(CELL_MODELS) \
+    $(CHECKS_BUILD)/$(2) +test=symbols
+
+.PHONY: check-symbols check-symbols-fails
+check-symbols: $(CELL_MODELS)
+	$(call SYMBOLS_RUN,-,symbols)
+
+# The run must fail on RTL that takes every data symbol whose number is a
+# multiple of 256 as the packet's first.
+check-symbols-fails: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call EXPECT_FAIL,$(call SYMBOLS_RUN,tests/cases/first_symbol_wrap.patch,symbols_wrap), \
+	    $(CHECKS_BUILD)/symbols_wrap.log,symbols run,258 data symbols: STATUS .* unexpected bits 080)
 
 # ----------------------------------------------------------------------------
 # Layout scripts: SLVT share and bump feed points

@@ -1,48 +1,39 @@
 # ============================================================================
-# eco1.mk  ECO 1 sources, layout stages and sign-off
+# eco1.mk  ECO 1 sources, layout and sign-off
 # ============================================================================
 
-# The patched copy of the RTL, testbench and model, the ECO's synthesis and
-# its layout stages live in ECO1_BUILD. The base build stays in build/flow.
-ECO1_BUILD   := $(BUILD)/eco1
-ECO1_SOURCES := $(ECO1_BUILD)/src
-ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
-ECO1_CONFIG  := signoff/$(TOP)_eco1.toml
+# The patched copy of the RTL, testbench and model and the layout of ECO 1's
+# configuration live in ECO1_BUILD. The base build stays in build/flow. The
+# copy carries ECO 1 and the point-count mend; the proof against release 1.1
+# reads ECO 1's RTL patch alone.
+ECO1_BUILD        := $(BUILD)/eco1
+ECO1_SOURCES      := $(ECO1_BUILD)/src
+ECO1_PATCHES      := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch \
+                         eco/point_count_rtl.patch eco/point_count_tb.patch eco/point_count_model.patch)
+ECO1_ONLY_SOURCES := $(ECO1_BUILD)/src_eco1
+ECO1_ONLY_PATCHES := eco/rtl.patch
+ECO1_CONFIG       := signoff/$(TOP)_eco1.toml
 
 # ----------------------------------------------------------------------------
-# Layout stages of an ECO build (make ECO=eco1)
+# Layout of ECO 1's configuration (make ECO=eco1)
 # ----------------------------------------------------------------------------
 
+# The patched RTL is laid out anew at 943 ps with the base's settings but
+# for the routed rounds, in a build of its own. The netlist patch on the base's routed database, which
+# release 1.2 was, is no longer built; make ECO=eco1 at commit 50f2740 runs it.
 ifeq ($(ECO),eco1)
-FLOW_BUILD   := $(ECO1_BUILD)
-DESIGN_FILE  := eco/design.json
-ECO_BASE_ODB := $(BUILD)/flow/5_6_swap.odb
-ECO_STAGES   := \
-    eco1_0_start:eco1_start:base \
-    eco1_1_patch:eco1_patch:eco1_0_start \
-    eco1_2_route:eco1_route:eco1_1_patch \
-    6_final:eco1_final:eco1_2_route
-ECO_ENV      := BASE_BUILD=$(BUILD)/flow
-STAGE_HOOK   := tools/eco_stage.tcl
-VIEWS_DIR    := views/eco1
-MODELS_BUILD := $(ECO1_BUILD)/models
-CHECKS_BUILD := $(ECO1_BUILD)/checks
-
-# The wider address decode lies on the APB inputs' paths into the pclk
-# registers, which have 3.6 ns budgets each way in an 8 ns period.
-VIEW_ARC_LIMITS  := --arc-limit 'apb_*:pclk:setup_rising=25'
-LATE_SETUP_SHIFT := 26
+FLOW_BUILD       := $(ECO1_BUILD)
+DESIGN_FILE      := eco/design.json
+FLOW_SETTINGS    := flow/settings_eco1.tcl
+SETTINGS_BASE    := flow/settings_1060.tcl
+VIEWS_DIR        := views/eco1
+MODELS_BUILD     := $(ECO1_BUILD)/models
+CHECKS_BUILD     := $(ECO1_BUILD)/checks
+POWER_SOURCES    := $(ECO1_BUILD)/checks/power_sources.toml
 SIGNOFF_SPEF_DIR := $(BUILD)/signoff_eco1/parasitics
-CHAIN_REPORT     := $(BUILD)/flow/scan_chains.rpt
-CAPTURE_TRACED   := $(BUILD)/flow/3_3_place.v
 RTL_ROOT         := $(ECO1_SOURCES)
+SLVT_STAGE       := 6_final
 SCAN_STAGE       := 6_final
-
-# The patch is written from the start netlist and placement.
-ECO1_PATCH_CELLS  := $(ECO1_BUILD)/eco1_patch_cells.tcl
-ECO1_LIBERTY      := $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,LVT RVT SLVT,\
-                         $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
-eco1_1_patch_extra := scripts/eco1_patch.py $(ECO1_PATCH_CELLS)
 endif
 
 # ----------------------------------------------------------------------------
@@ -55,84 +46,49 @@ endif
 # each make the copy, and two of them at once would share the scratch folder.
 ECO1_SOURCES_LOCK := $(ECO1_BUILD)/src.lock
 
-.PHONY: eco1-sources
+# $(call PATCHED_COPY,FOLDER,PATCHES)
+PATCHED_COPY = @mkdir -p $(ECO1_BUILD); \
+    exec 9> $(ECO1_SOURCES_LOCK) && flock 9 || exit 1; \
+    rm -rf $(1).new && mkdir -p $(1).new || exit 1; \
+    cp -r rtl tb model $(1).new/ || exit 1; \
+    for patch in $(2); do \
+        patch -d $(1).new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+    done; \
+    mkdir -p $(1) && rsync -rc --delete $(1).new/ $(1)/ || exit 1; \
+    rm -rf $(1).new
+
+.PHONY: eco1-sources eco1-only-sources
 eco1-sources:
-	@mkdir -p $(ECO1_BUILD)
-	exec 9> $(ECO1_SOURCES_LOCK) && flock 9 || exit 1; \
-	rm -rf $(ECO1_BUILD)/src.new && mkdir -p $(ECO1_BUILD)/src.new || exit 1; \
-	cp -r rtl tb model $(ECO1_BUILD)/src.new/ || exit 1; \
-	for patch in $(ECO1_PATCHES); do \
-	    patch -d $(ECO1_BUILD)/src.new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
-	done; \
-	mkdir -p $(ECO1_SOURCES) && rsync -rc --delete $(ECO1_BUILD)/src.new/ $(ECO1_SOURCES)/ || exit 1; \
-	rm -rf $(ECO1_BUILD)/src.new
+	$(call PATCHED_COPY,$(ECO1_SOURCES),$(ECO1_PATCHES))
 
-# ----------------------------------------------------------------------------
-# Netlist patch
-# ----------------------------------------------------------------------------
-
-# Written again on every ECO build and replaced only where it differs, so
-# the patch stage's signature follows its content.
-ifeq ($(ECO),eco1)
-$(ECO1_PATCH_CELLS): FORCE | $(ECO1_BUILD)/eco1_0_start.odb
-	python3 scripts/eco1_patch.py $(ECO1_BUILD)/eco1_0_start.v $(ECO1_BUILD)/eco1_0_start.def \
-	    $(ECO1_LIBERTY) -o $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1_BUILD)/eco1_1_patch.odb: | $(ECO1_PATCH_CELLS)
-endif
-
-ifeq ($(ECO),eco1)
-$(ECO1_BUILD)/eco1_2_route.odb: private THREADS = $(ROUTE_THREADS)
-endif
+eco1-only-sources:
+	$(call PATCHED_COPY,$(ECO1_ONLY_SOURCES),$(ECO1_ONLY_PATCHES))
 
 # ----------------------------------------------------------------------------
 # Sign-off chain of ECO 1 (make ECO=eco1 eco1-chain, from make signoff)
 # ----------------------------------------------------------------------------
 
-# The own checks that read the layout or the patched RTL run on ECO 1's;
-# the scan chains and the traced captures are the base's, which the ECO
-# leaves as they are.
-ECO1_CHECKS := check-scan check-capture check-reset check-counters check-leakage
-ECO1_CHECKS_FAIL := check-scan-fails check-capture-fails check-reset-fails check-counters-fails check-leakage-fails
+# The own checks run on ECO 1's routed netlist, final DEF and patched RTL.
+# Scan capture traces its placed netlist, which the equivalence check proves
+# against the patched RTL first. The layout is new, so its models are
+# reported against release 1.0's and not held to them.
+ECO1_CHECKS := check-scan check-capture check-reset check-counters check-leakage check-slvt check-floorplan \
+    check-symbols
+ECO1_CHECKS_FAIL := check-scan-fails check-capture-fails check-reset-fails check-counters-fails \
+    check-leakage-fails check-slvt-fails check-floorplan-fails check-symbols-fails
 
 ifeq ($(ECO),eco1)
-.PHONY: eco1-chain eco1-checks
-eco1-chain: eco1-check-preroute .WAIT views .WAIT signoff-run .WAIT eco1-checks .WAIT check-models \
-    .WAIT check-models-fails .WAIT check-views-release .WAIT check-views-release-fails .WAIT timing-record \
+.PHONY: eco1-chain eco1-checks eco1-power-sources
+eco1-chain: gds .WAIT eco1-power-sources .WAIT views .WAIT signoff-run .WAIT equiv .WAIT eco1-checks \
+    .WAIT check-models .WAIT check-models-fails .WAIT views-report .WAIT views-report-fails .WAIT timing-record \
     .WAIT check-rtl-release-eco1-fails .WAIT check-rtl-release-eco1
 
 eco1-checks: $(ECO1_CHECKS) .WAIT $(ECO1_CHECKS_FAIL)
-endif
 
-# ----------------------------------------------------------------------------
-# Timing models of the patched database before routing
-# ----------------------------------------------------------------------------
-
-# Before routing the patched database has open nets, which the extraction
-# refuses, so the start and the patched database are both timed on
-# placement estimates, and the patched models are held to the start's with
-# the ECO's limits, clock limits included, as estimates put the clk minimum
-# period of both above the period. The binding comparison is that of the
-# routed models.
-ECO1_PREROUTE := $(ECO1_BUILD)/preroute
-
-ifeq ($(ECO),eco1)
-.PHONY: eco1-check-preroute
-eco1-check-preroute: $(ECO1_BUILD)/eco1_1_patch.odb
-	@mkdir -p $(ECO1_PREROUTE)
-	for stage in eco1_0_start eco1_1_patch; do \
-	    for corner in $(VIEW_CORNERS); do \
-	        $(LAYOUT_ENV) VIEW_CORNER=$$corner MODEL_STAGE=$$stage MODEL_FILE=$(ECO1_PREROUTE)/$${stage}_$$corner.lib \
-	            $(LAYPNR_VIEWS) -exit flow/eco1_models.tcl > $(ECO1_PREROUTE)/$${stage}_$$corner.log 2>&1 \
-	            || { tail -20 $(ECO1_PREROUTE)/$${stage}_$$corner.log; exit 1; }; \
-	    done; \
-	done
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	    python3 scripts/compare_views.py --corner $$corner --reference $(ECO1_PREROUTE)/eco1_0_start_$$corner.lib \
-	        --model $(ECO1_PREROUTE)/eco1_1_patch_$$corner.lib --limit $(VIEW_LIMIT) --clock-limits change \
-	        $(VIEW_ARC_LIMITS) || status=1; \
-	done; exit $$status
+# The configuration reads the base's feed points, as the floorplan and grid
+# are the base's; those written from ECO 1's placement must equal them.
+eco1-power-sources: power-sources
+	cmp $(POWER_SOURCES) signoff/power_sources.toml
 endif
 
 # ----------------------------------------------------------------------------

@@ -9,9 +9,11 @@ FLOW_HOME  ?= /opt/orfs/flow
 LAYPNR     := laypnr --no-guess
 CLOCK_SDC     ?= constraints/clock_1060.sdc
 FLOW_SETTINGS ?= flow/settings_1060.tcl
-CONFIG_FILES   = $(CLOCK_SDC) $(FLOW_SETTINGS)
+# A settings file that sources another names it in SETTINGS_BASE, so that a
+# change to either redoes the steps that read them.
+CONFIG_FILES   = $(CLOCK_SDC) $(FLOW_SETTINGS) $(SETTINGS_BASE)
 LAYOUT_ENV     = TOP=$(TOP) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-    CLOCK_SDC=$(CLOCK_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS) $(ECO_ENV)
+    CLOCK_SDC=$(CLOCK_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 export FLOW_HOME
 
@@ -64,11 +66,7 @@ $(SYNTH_NETLIST): $(call redo_if_changed,synth)
 # Layout stages, one database each
 # ----------------------------------------------------------------------------
 
-# Each entry is database:script:previous database. An ECO build (ECO set,
-# tools/eco1.mk) has its own stages from the base's routed database.
-ifdef ECO
-LAYOUT_STAGES := $(ECO_STAGES)
-else
+# Each entry is database:script:previous database.
 LAYOUT_STAGES := \
     2_1_floorplan:floorplan:synth \
     2_2_pins:pins:2_1_floorplan \
@@ -87,18 +85,17 @@ LAYOUT_STAGES := \
     5_5_recover:recover:5_4_eco \
     5_6_swap:swap:5_5_recover \
     6_final:final:5_6_swap
-endif
 
 stage_name     = $(word 1,$(subst :, ,$(1)))
 stage_script   = $(word 2,$(subst :, ,$(1)))
 stage_previous = $(word 3,$(subst :, ,$(1)))
-stage_input    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(if $(filter base,$(1)),$(ECO_BASE_ODB),$(FLOW_BUILD)/$(1).odb))
+stage_input    = $(if $(filter synth,$(1)),$(SYNTH_NETLIST),$(FLOW_BUILD)/$(1).odb)
 
-STAGE_HOOK ?= tools/stage.tcl
+STAGE_HOOK := tools/stage.tcl
 
 define layout_stage
 $(call step_inputs,$(call stage_name,$(1)),flow/$(call stage_script,$(1)).tcl flow/flow.tcl $(STAGE_HOOK) \
-    constraints/func.sdc $(CONFIG_FILES) $(call stage_input,$(call stage_previous,$(1))) $($(call stage_name,$(1))_extra),$(call stage_previous,$(1)))
+    constraints/func.sdc $(CONFIG_FILES) $(call stage_input,$(call stage_previous,$(1))),$(call stage_previous,$(1)))
 
 $(FLOW_BUILD)/$(call stage_name,$(1)).odb: $$(call redo_if_changed,$(call stage_name,$(1))) \
         | $(call stage_input,$(call stage_previous,$(1)))

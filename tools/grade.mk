@@ -32,14 +32,14 @@ endif
 # The grade's own checks run on its routed netlist and final DEF. Scan
 # capture traces the grade's placed netlist, which the equivalence check
 # proves against the patched RTL first.
-GRADE_CHECKS      := check-scan check-capture check-reset check-slvt check-floorplan
+GRADE_CHECKS      := check-scan check-capture check-reset check-slvt check-floorplan check-symbols
 GRADE_CHECKS_FAIL := check-scan-fails check-capture-fails check-reset-fails check-slvt-fails \
-    check-floorplan-fails check-grade-sdc-fails
+    check-floorplan-fails check-grade-sdc-fails check-symbols-fails
 
 ifeq ($(GRADE),1200)
 .PHONY: grade-chain grade-checks
 grade-chain: gds .WAIT power-sources .WAIT views .WAIT signoff-run .WAIT equiv .WAIT grade-checks \
-    .WAIT check-models .WAIT check-models-fails .WAIT timing-record
+    .WAIT check-models .WAIT check-models-fails .WAIT views-report .WAIT views-report-fails .WAIT timing-record
 
 grade-checks: $(GRADE_CHECKS) .WAIT $(GRADE_CHECKS_FAIL)
 endif

@@ -145,17 +145,18 @@ check-views-release-fails:
 	    $(MODELS_BUILD)/long_period.out,release interface,^FAIL +SS clk clk minimum_period rise_constraint: 1017\.1 ps exceeds)
 
 # ----------------------------------------------------------------------------
-# Arcs of a grade against release 1.0
+# Arcs of a new layout against release 1.0
 # ----------------------------------------------------------------------------
 
-# A speed grade is laid out anew and timed at the chip on its own models, so
-# its arcs are reported against release 1.0's and not judged (make
-# GRADE=1200 grade-views-report). Only a model that cannot be read fails.
-GRADE_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(MODELS_BUILD)/release_1.0_$(corner).txt)
+# ECO 1's configuration and the speed grade are laid out anew and timed at
+# the chip on their own models, so their arcs are reported against release
+# 1.0's and not judged (make ECO=eco1 views-report, make GRADE=1200
+# views-report). Only a model that cannot be read fails.
+VIEW_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(MODELS_BUILD)/release_1.0_$(corner).txt)
 
-.PHONY: grade-views-report grade-views-report-fails
-grade-views-report: $(GRADE_REPORTS)
-	@grep -h "^Report" $(GRADE_REPORTS)
+.PHONY: views-report views-report-fails
+views-report: $(VIEW_REPORTS)
+	@grep -h "^Report" $(VIEW_REPORTS)
 
 $(MODELS_BUILD)/release_1.0_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(VIEWS_RELEASE)/$(TOP)_%.lib scripts/compare_views.py
 	@mkdir -p $(@D)
@@ -166,7 +167,7 @@ $(MODELS_BUILD)/release_1.0_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(VIEWS_RELEASE)/
 # The report must fail on a model cut off halfway.
 CUT_MODEL := $(MODELS_BUILD)/cut_SS.lib
 
-grade-views-report-fails:
+views-report-fails:
 	@mkdir -p $(MODELS_BUILD)
 	head -n $$(( $$(wc -l < $(VIEWS_RELEASE)/$(TOP)_SS.lib) / 2 )) $(VIEWS_RELEASE)/$(TOP)_SS.lib > $(CUT_MODEL)
 	@$(call EXPECT_FAIL,python3 scripts/compare_views.py --report --corner SS \
