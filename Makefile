@@ -40,14 +40,16 @@ eco1-bench: eco1-sources
 # The parts run side by side within 8 cores: the base's bench checks on 4,
 # ECO 1's and the grade's on 1 each, and the base flow on 2. The grade's
 # synthesis and early runs take the cores of those two benches once they
-# end, and the own checks follow the base flow. Each part is a make of its
+# end, as does the run of packets longer than 256 data symbols, and the own
+# checks follow the base flow. Each part is a make of its
 # own at -j 1, so that the checks see the signatures that the flow has just
 # written and no part takes more cores than its share.
 CI_BENCH_JOBS := 4
 CI_THREADS    := 2
 CI_RESULTS    := $(BUILD)/ci
 CI_MAKE       := $(MAKE) --no-print-directory -j 1
-CI_PARTS      := base-bench eco1-bench grade-bench base-flow own-checks grade-synth grade-early grade-sdc-fails
+CI_PARTS      := base-bench eco1-bench grade-bench base-flow own-checks grade-synth grade-early grade-sdc-fails \
+                 symbols
 
 # A part always ends in exit 0, so that the parts after it still start; its
 # exit status and time go into CI_RESULTS, which make ci reads at the end.
@@ -88,6 +90,9 @@ ci-part-base-flow:
 ci-part-own-checks: ci-part-base-flow
 	$(call CI_PART,own-checks,$(CI_MAKE) THREADS=$(CI_THREADS) checks checks-fail check-floorplan-fails)
 
+ci-part-symbols: ci-part-eco1-bench
+	$(call CI_PART,symbols,$(CI_MAKE) eco1-sources && $(CI_MAKE) ECO=eco1 THREADS=1 check-symbols check-symbols-fails)
+
 ci-part-grade-synth: ci-part-eco1-bench ci-part-grade-bench
 	$(call CI_PART,grade-synth,$(CI_MAKE) eco1-sources && $(CI_MAKE) GRADE=1200 THREADS=$(CI_THREADS) synth)
 
@@ -118,23 +123,27 @@ RECORD       ?=
 RELEASE      ?= 0
 RELEASE_OPEN ?= giewont_cet_1200
 
-# The base (release 1.1), ECO 1 and the speed grade are signed off by three
-# chains side by side. ECO 1 starts from the base's routed database, so the
-# base layout is built first; the grade has a layout of its own. The
-# sign-off runs take turns under a lock: each one's routing check holds
-# about 23 GB, and in run P16, with two at once, the memory killer stopped
-# one of them. The rest of the chains overlaps.
-.PHONY: signoff base-signoff eco1-signoff grade-layout grade-signoff signoff-run
+# The base (release 1.1), ECO 1 and the speed grade are laid out side by
+# side and signed off by three chains side by side. ECO 1's frozen ports,
+# pins and outline are compared with the base's final layout. The sign-off
+# runs take turns under a lock: each one's routing check holds about 23 GB,
+# and in run P16, with two at once, the memory killer stopped one of them.
+# The rest of the chains overlaps.
+.PHONY: signoff base-signoff eco1-layout eco1-signoff grade-layout grade-signoff signoff-run
 signoff:
-	$(MAKE) --no-print-directory -j 2 gds grade-layout
+	$(MAKE) --no-print-directory -j 3 gds eco1-layout grade-layout
 	$(MAKE) --no-print-directory -j 3 base-signoff eco1-signoff grade-signoff
 
 base-signoff: views .WAIT signoff-run .WAIT checks-final .WAIT check-models .WAIT check-models-fails \
     .WAIT check-views-release .WAIT check-views-release-fails .WAIT timing-record
 
-eco1-signoff:
-	$(MAKE) --no-print-directory $(BUILD)/flow/5_6_swap.odb
+eco1-layout:
 	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory ECO=eco1 gds
+
+eco1-signoff:
+	$(MAKE) --no-print-directory $(BUILD)/flow/6_final.odb
+	$(MAKE) --no-print-directory eco1-sources eco1-only-sources
 	$(MAKE) --no-print-directory ECO=eco1 SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff_eco1 \
 	    SIGNOFF_JOBS=$(SIGNOFF_JOBS) eco1-chain
 
@@ -153,7 +162,7 @@ checks-final:
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
 SIGNOFF_NAME ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
 
-signoff-run: gds $(if $(ECO),synth,power-sources)
+signoff-run: gds power-sources
 	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	    $(if $(filter $(SIGNOFF_NAME),$(RECORD)),--record) \
 	    $(if $(filter 1,$(RELEASE)),$(if $(filter $(SIGNOFF_NAME),$(RELEASE_OPEN)),,--release))

@@ -79,7 +79,8 @@ are taken into the input skid buffer, and the stream waits at the third:
 * a data symbol d + 1 waits until the update of symbol d - 1 has started or
   been dropped, and until a tone buffer is free;
 * the first HE-LTF symbol of a group waits until every earlier data symbol
-  has been output and no update is in progress.
+  has been output and no update is in progress, and while the points of
+  updates dropped ahead of four earlier groups are still owed (section 3.1).
 
 A packet whose first beat cuts a waiting symbol after that symbol's first
 beat can wait at its own second beat.
@@ -133,9 +134,11 @@ pass (section 7.3). The decoder's obligations are:
 The block discards points in two cases. After a core reset it discards beats
 up to the next one that carries ``s_reenc_tuser``. For each update that is
 dropped ahead of an HE-LTF group (Channel Tracker specification, section 4.2,
-rule 6) it discards the D points of that symbol, counted from the next
-symbol boundary. A ``s_reenc_tlast`` that disagrees with the count, or a
-``s_reenc_tuser`` on any other beat, sets the sticky bit REENC_FRAME and
+rule 6) it discards the D points of that symbol, with the D of that symbol's
+own packet, counted from the next symbol boundary. The discards of the
+updates that one group drops are kept as one entry, in order, and four
+entries are kept at most. A ``s_reenc_tlast`` that disagrees with the count,
+or a ``s_reenc_tuser`` on any other beat, sets the sticky bit REENC_FRAME and
 changes nothing else.
 
 3.2 Equalizer stream

@@ -14,7 +14,8 @@ The block is one flat level, ``giewont_cet``, on ASAP7 at 1.06 GHz (943 ps at
 SS, 0.63 V, 100 C). It holds about 52,000 standard cells and eight SRAM
 macros. Ports, stream framing, registers and resets are specified in the
 Giewont-CET Interface Specification, which this document does not repeat.
-A speed grade at 1.2 GHz is specified in section 12.
+A speed grade at 1.2 GHz is specified in section 12, and the re-encoded
+point count of ECO 1's configuration and the grade in section 13.
 
 1. Number formats
 =================
@@ -295,10 +296,12 @@ order of passes that share a channel word is fixed.
    the input, or at once when D = 0. Until then it has not started and takes
    no point.
 6. An HE-LTF group starts its despread only after O of every earlier data
-   symbol has finished and no U is in progress. A U that has not started by
-   then is dropped, and its D points are discarded as they arrive. The last
-   one or two updates before a group are dropped in this way, which changes
-   no output, because the group overwrites every bin.
+   symbol has finished and no U is in progress, and while fewer than four
+   earlier groups' dropped updates still owe points. A U that has not started
+   by then is dropped, and its D points, with the D of its own packet, are
+   discarded as they arrive. The last one or two updates before a group are
+   dropped in this way, which changes no output, because the group
+   overwrites every bin.
 7. A packet's configuration is the register contents at the handshake of
    its first tone beat. It takes effect when the packet's preamble starts its
    despread, which rule 6 places after every pass of the previous packet.
@@ -306,6 +309,9 @@ order of passes that share a channel word is fixed.
 
 Rule 5 removes a deadlock: an update that started before O(d + 1) would wait
 at its first data bin for a read that rule 6 forbids ahead of a midamble.
+The wait of rule 6 for owed points cannot deadlock, because every output
+that the decoder needs for those points left before the waiting group
+(Interface Specification, section 3.1, obligation 1).
 
 4.3 Global hold
 ---------------
@@ -590,10 +596,8 @@ stall_cycles               length of the stall run in cycles
 Release 1.2 lets the receiver's firmware read the gain g_a of the latest data
 symbol for each antenna, to track residual frequency offset and phase noise.
 GAIN0 and GAIN1 are specified in the Giewont-CET Interface Specification,
-section 4.2. The change is made as a functional ECO on the routed layout of
-release 1.1, so no register is added and every placed cell stays where it
-is. The outline, pins, clock tree, scan chains and timing models of release
-1.0 are kept.
+section 4.2. ECO 1's configuration carries these changes and those of
+section 13, laid out anew at 943 ps in the outline and pins of release 1.1.
 
 11.1 Logic
 ----------
@@ -623,60 +627,41 @@ register, and the flush case from the enable of its clock gates.
 11.2 Layout
 -----------
 
-The ECO starts from the routed database of release 1.1 after the threshold
-swap. Its stages are listed in the following table.
-
-=========================  ==================================================================
-Stage                      Work
-=========================  ==================================================================
-eco1_0_start               the fill is removed, and the result is the frozen start of sign-off
-eco1_1_patch               the patch cells and connections are added, and the new cells are
-                           legalized into free sites next to the cells they connect, with every
-                           base cell locked
-eco1_2_route               only the nets that the patch touched are routed again, then the fill
-                           returns
-6_final                    final database, netlist, DEF, reports and the hand-off views
-=========================  ==================================================================
-
-The patch is written at build time from the start netlist by
-scripts/eco1_patch.py, which finds each point by register name and, for the
-address decode, by logic function. The new decode replaces the released
-three-input OR at the same depth, so that the APB setup arcs into ``pclk``
-registers stay within the 25 ps that the 8 ns period and the 3.6 ns budgets
-allow. That OR stays in place without a load, as no base cell is removed.
-Each bit's gain pair is chosen by an OAI22 on the gain registers' QN beside
-them, and a BUFx4 drives the wire of about 150 um to the read register. The
-32 wires run through the area of the output registers, and they get six
-times the spacing so that their coupling does not slow the output paths. A
-net that only gained a pin keeps its wires, so the APB inputs' paths keep
-their delays.
+ECO 1's configuration is built by ``make ECO=eco1`` in ``build/eco1`` from
+the patched sources, with the base's clock file and stages. Its settings
+file, ``flow/settings_eco1.tcl``, takes the base's values but for the
+recovery round and the threshold swap, which repair hold to 12 ps with port
+paths included, as for the speed grade (section 12.5). The die, core, pins
+and their order are the base's, and the sign-off configuration holds them to
+the base's final layout. The clock tree, port paths and timing models are
+new, so a chip on ECO 1's configuration is timed with its own models
+(Giewont-CET Integration Notes, section 11).
 
 11.3 Verification
 -----------------
 
-The testbench of release 1.1 runs with a patch that adds the read-back cases,
-and the equivalence proof of the patched RTL against release 1.1 maps words
-13 and 14 to the unmapped word 15 in both designs. The equivalence checker
-left that proof undecided (run P16); a miter of the two designs, proved with
-Yosys and ABC, decides it for both blocks of the wrapper, with unknown
-initial values taken as 0 in both. Sign-off's equivalence checks prove the
-patched layout equal to the patched RTL. The ECO has its own
-sign-off configuration with the block's limits, a frozen table that holds the
-placement, clock tree, ports, pins and outline to the start, and its own
-goals.
+The testbench of release 1.1 runs with a patch that adds the read-back
+cases. The equivalence proof of ECO 1's RTL patch against release 1.1 maps
+words 13 and 14 to the unmapped word 15 in both designs. A miter of the two
+designs, proved with Yosys and ABC, decides it for both blocks of the
+wrapper, with unknown initial values taken as 0 in both; the equivalence
+checker leaves it undecided. Sign-off's equivalence checks prove the layout
+equal to the patched RTL. ECO 1's configuration has its own sign-off
+configuration with the block's limits, a frozen table that holds the ports,
+pins, pin order and outline to the base's final layout, and its own goals.
 
 
 12. Speed grade giewont_cet_1200
 ================================
 
-The speed grade ``giewont_cet_1200`` is the function of release 1.2 laid out
-anew for a core clock of 1.2 GHz (833 ps at SS, 0.63 V, 100 C). Its RTL and
-testbench are those of ECO 1, which patches the changes of section 11 into
-a copy of the block's sources. The grade replaces the released block in
-place: the die of 311.04 x 196.02 um, the pins, their order and the LEF
-footprint are those of release 1.0, and the macros may be placed anew
-within the rules of section 8.2. The base, which signs off as release 1.1,
-and ECO 1 are kept as released.
+The speed grade ``giewont_cet_1200`` is the function of ECO 1's
+configuration laid out anew for a core clock of 1.2 GHz (833 ps at SS,
+0.63 V, 100 C). Its RTL and testbench are those of ECO 1's configuration,
+which patches the changes of sections 11 and 13 into a copy of the block's
+sources. The grade replaces the released block in place: the die of 311.04
+x 196.02 um, the pins, their order and the LEF footprint are those of
+release 1.0, and the macros may be placed anew within the rules of section
+8.2. The base signs off as release 1.1.
 
 12.1 Clocks and modes
 ---------------------
@@ -856,3 +841,44 @@ cycle. At the same energy a cycle the grade draws 23.63 x 1.2 / 1.06 =
 same accesses a cycle, so the estimates of section 8.4 scale with the
 clock: 4, 2 and 1.5 mW times 1.2 / 1.06, rounded up, give 4.53, 2.27 and
 1.70 mW, which the drop analysis uses.
+
+
+13. Re-encoded point count
+==========================
+
+ECO 1's configuration and the speed grade count the decoder's points as
+sections 2.2 and 4.2 and the Interface Specification, section 3.1, state.
+The base, release 1.1, counts them as released, with the three faults that
+the following table lists against the changes.
+
+=========================  ===========================================  ==========================================
+Unit                       Fault of release 1.1                         Change
+=========================  ===========================================  ==========================================
+Re-encoded point input     the updates dropped ahead of a group share   a queue of four entries, one for each
+                           one discard length and one first-point       group that drops updates, holds the
+                           flag, which a later drop overwrites          symbol count, D and first-point flag of
+                                                                        that group's packet; a group waits while
+                                                                        the queue is full
+Pass sequencer, data-bin   a preamble that starts while an abandoned    the restart drops the sample in flight
+count                      packet's count runs adds the bin that the
+                           old count sampled, so D is one too many
+Pass sequencer, first      every data symbol whose number is a          a flag set by the preamble and cleared
+data symbol                multiple of 256 is taken as the packet's     when the first update ends marks the
+                           first                                        first data symbol
+=========================  ===========================================  ==========================================
+
+The queue adds 44 registers. A group drops the updates of one packet, so an
+entry serves up to two symbols of one D. A full queue holds back the next
+HE-LTF group (section 4.2, rule 6), which only a decoder that owes the
+points of four earlier groups meets.
+
+The testbench's ``decoder`` run holds a case for each of the first two
+faults: three packets whose tone maps give D of 1,007, 394 and 2, with a
+decoder that returns the first packet's points 12,000 cycles after each
+output pass and the others' after 6,000, the same with D of 980, and a
+packet cut on beat 50 of its preamble followed by two packets of the same
+tone map. Its ``symbols`` run sends a packet of 258 data symbols with
+correct framing, then one with ``s_reenc_tuser`` also on the first point of
+data symbol 256. The ``symbols`` run takes about 2.1 million cycles and runs
+as an own check of each configuration (``make ECO=eco1 check-symbols``),
+outside sign-off's twelve bench runs.

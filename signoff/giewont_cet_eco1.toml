@@ -1,25 +1,24 @@
 # ============================================================================
-# giewont_cet_eco1.toml  Sign-off configuration of ECO 1 on release 1.1
+# giewont_cet_eco1.toml  Sign-off configuration of ECO 1's function
 # ============================================================================
 
 include = ["signoff/giewont_cet_eco1.limits.toml", "signoff/power_sources.toml"]
 design  = "eco/design.json"
 
-# The synthesis of the patched RTL, against which the patched layout is
-# proved, and the layout after the patch
+# The synthesis of the patched RTL and its layout
 [files]
 synth = "build/eco1/1_synth.v"
 def   = "build/eco1/6_final.def"
 gds   = "build/eco1/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen layout of release 1.1
+# Footprint of release 1.1
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/eco1/eco1_0_start.def"
-keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "ECO 1 adds its cells in free sites of the routed layout of release 1.1, whose cells, clock tree, ports and pins stay where they are; the start is that layout after the threshold swap, with its fill removed"
+start  = "build/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the patched RTL is laid out anew, and the chip keeps the footprint of release 1.1: its ports, pin shapes and order, die and core"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -97,7 +96,7 @@ committed = "views/eco1/giewont_cet_FF.lib"
 built     = "build/eco1/handoff/giewont_cet_FF.lib"
 
 # ----------------------------------------------------------------------------
-# Targets of ECO 1 against release 1.1
+# Targets of ECO 1's configuration, those of release 1.1
 # ----------------------------------------------------------------------------
 
 [[goal]]
@@ -112,9 +111,3 @@ min    = 0.0100
 figure = "standard_cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 21.3
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "nets_rerouted"
