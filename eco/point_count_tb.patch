@@ -1,7 +1,15 @@
 diff -ru a/tb/giewont_cet_tb.sv b/tb/giewont_cet_tb.sv
 --- a/tb/giewont_cet_tb.sv
 +++ b/tb/giewont_cet_tb.sv
-@@ -1089,6 +1089,7 @@
+@@ -783,6 +783,7 @@
+           despread_open   = 1;
+           despread_opened = cycle;
+           despread_windows++;
++          p.group_start_cycle[sym] = cycle;
+           if (group_watch) group_watch_queue.push_back(data_since_reset);
+         end
+         if (b == 2047 && sym < p.symbol_data.size() && p.symbol_data[sym] == 1) despread_open = 0;
+@@ -1089,6 +1090,7 @@
        if (fault == TLAST_EARLY) last = m == count - 3;
        if (fault == TLAST_LATE)  last = 1'b0;
        if (fault == TUSER_STRAY && m == 5) user = 1'b1;
@@ -9,12 +17,13 @@ diff -ru a/tb/giewont_cet_tb.sv b/tb/giewont_cet_tb.sv
        if (m == 0 && late_tlast_pending) begin
          last = 1'b1;
          late_tlast_pending = 0;
-@@ -2221,6 +2222,108 @@
+@@ -2221,6 +2223,199 @@
        wait_quiet();
      end
      check_counters("decoder end");
 +    drops_across_packets();
 +    count_restart();
++    discard_queue_full();
 +  endtask
 +
 +  // Reset pilot positions and the given tone map
@@ -115,10 +124,100 @@ diff -ru a/tb/giewont_cet_tb.sv b/tb/giewont_cet_tb.sv
 +    check_counters("preamble cut inside its data-bin count");
 +    expect_pass_counts(updates0, drops0, 4, 1, "preamble cut inside its data-bin count");
 +    clear_status();
++  endtask
++
++  // Three packets of one HE-LTF symbol with a midamble after each data
++  // symbol drop every update, one at each group, and their decoder returns
++  // the points 36,000 cycles after each output pass. When the fifth group
++  // arrives the points of four earlier groups are owed, so it waits at its
++  // third beat until the oldest of them are discarded, and so do the groups
++  // after it. A last packet without midambles updates from the points that
++  // follow the discards.
++  task automatic discard_queue_full();
++    model_config_t maps[4];
++    cet_packet     p[4];
++    int            dropped[$];
++    longint        starts[$];
++    longint        firsts[$];
++    int            owners[$];
++    int            symbols[$];
++    longint        last_point[$];
++    logic [31:0]   updates0;
++    logic [31:0]   drops0;
++    int            full_waits;
++    string         what = "discard queue full";
++
++    maps[0] = map_config(0, 0, 1, 100, 300);
++    maps[1] = map_config(0, 0, 1, 2, 500);
++    maps[2] = map_config(0, 0, 1, 499, 500);
++    maps[3] = map_config(0, 0, 0, 0, 1023);
++    late_packet(maps[0], 2, 36000, p[0]);
++    wait_despread_started(p[0]);
++    reg_read(ADDR_UPDATES, updates0);
++    reg_read(ADDR_DROPS, drops0);
++    late_packet(maps[1], 2, 36000, p[1]);
++    late_packet(maps[2], 2, 36000, p[2]);
++    late_packet(maps[3], 3, 0, p[3]);
++    wait_despread_started(p[3]);
++
++    // Dropped data symbols in order, each with the edge that took its last
++    // point, or the current edge while that point is owed
++    for (int n = 0; n < 3; n++)
++      for (int d = 0; d < p[n].n_data; d++)
++        foreach (g_packet[g])
++          if (g_packet[g] == p[n].id && g_symbol[g] == d) begin
++            longint key = (longint'(g) << 11) | longint'(p[n].d_bins - 1);
++            dropped.push_back(g);
++            last_point.push_back(point_edge.exists(key) ? point_edge[key] : cycle);
++          end
++
++    // Groups after the first preamble; group k drops data symbol k
++    for (int n = 0; n < 4; n++)
++      foreach (p[n].symbol_data[sym])
++        if (p[n].symbol_data[sym] == 0 && p[n].symbol_index[sym] == 0 && (n > 0 || sym > 0)) begin
++          starts.push_back(p[n].group_start_cycle.exists(sym) ? p[n].group_start_cycle[sym] : -1);
++          firsts.push_back(p[n].symbol_first_cycle.exists(sym) ? p[n].symbol_first_cycle[sym] : -1);
++          owners.push_back(p[n].id);
++          symbols.push_back(sym);
++        end
++    if (dropped.size() != 6 || starts.size() != 6)
++      fail($sformatf("%s: %0d dropped data symbols and %0d groups, expected 6 of each", what, dropped.size(),
++                     starts.size()));
++
++    // A group may not start while four earlier groups' points are owed
++    full_waits = 0;
++    foreach (starts[k]) begin
++      int oldest        = -1;
++      int owed_at_wait  = 0;
++      int owed_at_start = 0;
++      if (starts[k] < 0 || firsts[k] < 0 || k >= dropped.size()) continue;
++      for (int j = 0; j < k; j++) begin
++        if (last_point[j] >= firsts[k] + 2) begin
++          owed_at_wait++;
++          if (oldest < 0) oldest = j;
++        end
++        if (last_point[j] >= starts[k]) owed_at_start++;
++      end
++      if (owed_at_start >= 4)
++        fail($sformatf("%s: HE-LTF group of packet %0d symbol %0d started with the points of %0d earlier groups owed (Interface Specification, section 2.2)",
++                       what, owners[k], symbols[k], owed_at_start));
++      else if (owed_at_wait >= 4) begin
++        full_waits++;
++        note($sformatf("%s: HE-LTF group of packet %0d symbol %0d waited %0d cycles at its third beat, %0d after the output before it, and started %0d cycles after the last point of the oldest owed group",
++                       what, owners[k], symbols[k], starts[k] - firsts[k] - 2,
++                       starts[k] - out_done_cycle[dropped[k]] - 1, starts[k] - last_point[oldest]));
++      end
++    end
++    if (full_waits == 0) fail($sformatf("%s: no HE-LTF group met the points of four earlier groups owed", what));
++    wait_quiet();
++    check_status(what);
++    check_counters(what);
++    expect_pass_counts(updates0, drops0, 2, 6, what);
++    clear_status();
    endtask
  
    // Waits until the given packet's preamble has despread for a while
-@@ -2707,6 +2810,36 @@
+@@ -2707,6 +2902,36 @@
      check_counters("long packet");
    endtask
  
@@ -155,12 +254,12 @@ diff -ru a/tb/giewont_cet_tb.sv b/tb/giewont_cet_tb.sv
    // --------------------------------------------------------------------------
    // Holds
    // --------------------------------------------------------------------------
-@@ -3402,10 +3535,11 @@
+@@ -3402,10 +3627,11 @@
        "stalls":   cycle_limit = 100000;
        "resets":   cycle_limit = 180000;
        "config":   cycle_limit = 280000;
 -      "decoder":  cycle_limit = 340000;
-+      "decoder":  cycle_limit = 600000;
++      "decoder":  cycle_limit = 700000;
        "errors":   cycle_limit = 320000;
        "pilots":   cycle_limit = 400000;
        "long":     cycle_limit = 400000;
@@ -168,7 +267,7 @@ diff -ru a/tb/giewont_cet_tb.sv b/tb/giewont_cet_tb.sv
        "holds":    cycle_limit = 800000;
        "gains":    cycle_limit = 400000;
        "gains_cut": cycle_limit = 200000;
-@@ -3445,6 +3579,7 @@
+@@ -3445,6 +3671,7 @@
        "errors":   test_errors();
        "pilots":   test_pilots();
        "long":     test_long();
@@ -187,3 +286,11 @@ diff -ru a/tb/giewont_cet_tb_pkg.sv b/tb/giewont_cet_tb_pkg.sv
  
    localparam real TWO_PI = 6.283185307179586;
  
+@@ -272,6 +273,7 @@
+     bit            started;
+     longint        start_cycle;
+     longint        symbol_first_cycle[int];
++    longint        group_start_cycle[int];
+ 
+     function new(int packet_id, model_config_t c);
+       id                = packet_id;

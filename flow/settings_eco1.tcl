@@ -16,3 +16,8 @@ source [file join [file dirname [info script]] settings_1060.tcl]
 set recover_hold_margin 12
 set recover_port_paths  repair
 set swap_hold_floor     12.0
+
+# The swap keeps every swapped cell's output slew 10% under the kit's 320 ps
+# limit. Without it, buffers that drive the SRAMs' write data across the die
+# went to RVT and reached 352 ps.
+set swap_slew_limit 288.0

@@ -68,6 +68,20 @@ proc worst_hold_slack {inst} {
     return $worst
 }
 
+# A higher threshold drives a long net more slowly. Where the settings give
+# swap_slew_limit, a swapped cell's outputs keep their slew under it.
+proc worst_output_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -85,6 +99,9 @@ proc is_register {inst} {
 # Whether a swapped cell still meets the floors
 proc swap_holds {inst floor} {
     if {min([worst_setup_slack $inst], [worst_driver_slack $inst]) < $floor} {
+        return 0
+    }
+    if {[info exists ::swap_slew_limit] && [worst_output_slew $inst] > $::swap_slew_limit} {
         return 0
     }
     expr {![is_register $inst] || [worst_hold_slack $inst] >= $::swap_hold_floor}
