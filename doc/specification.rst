@@ -627,18 +627,19 @@ register, and the flush case from the enable of its clock gates.
 11.2 Layout
 -----------
 
-ECO 1's configuration is built by ``make ECO=eco1`` in ``build/eco1`` from
-the patched sources, with the base's clock file and stages. Its settings
-file, ``flow/settings_eco1.tcl``, takes the base's values but for the
-recovery round and the threshold swap, which repair hold to 12 ps with port
-paths included, as for the speed grade (section 12.5), and for the swap's
-slew limit: a cell moves to a higher threshold only while its outputs' slew
-stays under 288 ps, 10% under the kit's 320 ps, because buffers that drive
-the SRAMs' write data across the die otherwise pass that limit in RVT. The die, core, pins
-and their order are the base's, and the sign-off configuration holds them to
-the base's final layout. The clock tree, port paths and timing models are
-new, so a chip on ECO 1's configuration is timed with its own models
-(Giewont-CET Integration Notes, section 11).
+ECO 1's configuration is built by ``make ECO=eco1`` in ``build/eco1`` from the
+patched sources, with the base's clock file and stages. Its settings file,
+``flow/settings_eco1.tcl``, takes the base's values but for the scan order,
+the site of the SRAM clock buffers, and the recovery round and the threshold
+swap, which repair hold to 12 ps with port paths included, all as for the
+speed grade (section 12.5), and for the swap's slew limit: a cell moves to a
+higher threshold only while its outputs' slew stays under 288 ps, 10% under
+the kit's 320 ps, because buffers that drive the SRAMs' write data across the
+die otherwise pass that limit in RVT. The die, core, pins and their order are
+the base's, and the sign-off configuration holds them to the base's final
+layout. The clock tree, port paths and timing models are new, so a chip on ECO
+1's configuration is timed with its own models (Giewont-CET Integration Notes,
+section 11).
 
 11.3 Verification
 -----------------

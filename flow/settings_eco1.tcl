@@ -2,9 +2,27 @@
 # settings_eco1.tcl  Stage settings of ECO 1's configuration
 # ============================================================================
 # Read by synthesis and by every layout stage after the clock file. ECO 1's
-# configuration takes the base's settings but for the routed rounds.
+# configuration takes the base's settings but for the scan order, the SRAM
+# clock buffers and the routed rounds, where it takes the speed grade's.
 
 source [file join [file dirname [info script]] settings_1060.tcl]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain keeps the registers of one clock gate together in its band, so
+# that most scan links join two registers on one gated clock and need no
+# hold buffer. In the grade this cut the hold buffers from 8,633 to 6,071.
+set scan_order clock_gate
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock buffers stand at their own clock pins, so that those of
+# neighbouring SRAMs do not meet on one register, as they did in the grade.
+set sram_buffer_site clock_pin
 
 # ----------------------------------------------------------------------------
 # Routed rounds

@@ -4,8 +4,8 @@ P24: Layouts and tests of the point-count mend
 
 Run P24 lays out the re-encoded point count of the Channel Tracker
 specification, section 13, in ECO 1's configuration and the speed grade,
-on commits fcecc83 and its parent tools commit 1662251 with the working
-changes named below, on this machine (15 cores, 47 GB), and judges each
+from commit fcecc83 on, with the changes named below, which commits
+1d50262 and its successor hold, on this machine (15 cores, 47 GB), and judges each
 layout with the flow's reports and partial sign-off runs. The figures of
 the recording run are in the run record "P25: Recording run of the
 point-count mend".
@@ -84,7 +84,42 @@ before it.
 
 Sign-off read setup +37.9 ps at SS and hold +13.3 ps at FF on the second
 layout, and the mutant analysis kept the two survivors of release 1.1 in
-``chan_store`` (numbers 98 and 99 in this draw).
+``chan_store`` (numbers 98 and 99 in this draw). It also read 21.35 mW in
+the standard cells, over the 21.3 mW target::
+
+    FAIL  goals        4 of 8 items passed, 0 s
+        fail standard_cell_power_mw: 21.35 (at most 21.3)
+
+The second and third layouts hold 8,826 hold buffers, 5,727 of them on scan
+links, against 8,431 in release 1.1, and 67,973 standard cells. The grade
+had cut its scan-link buffers from 5,474 to 2,505 by stitching each chain by
+clock-gate group, so that most links join two registers on one gated clock,
+and it places each SRAM clock buffer at its own clock pin, which kept its
+VSS drop under 2%. The fourth layout takes both settings. It holds 6,244
+hold buffers (2,361 scan link, 393 port, 3,490 functional) among 65,263
+standard cells, and a partial sign-off run (power, drop, electrical, slack)
+read::
+
+    PASS  electrical   13 of 13 items passed, 905 s
+    PASS  slack        36 of 36 items passed, 907 s
+    PASS  power        4 of 4 items passed, 981 s
+    figures: power_mw=68.56 setup_slack_ns=0.037636 hold_slack_ns=0.013586
+
+that is 21.03 mW in the standard cells (clock 7.30, registers 7.60, logic
+6.14 mW), setup +37.6 ps at SS, hold +13.6 ps at FF and a drop of 1.66%.
+
+=====================  ===========  ===========  ===========  ===========
+Figure                 Layout 1     Layout 2     Layout 3     Layout 4
+=====================  ===========  ===========  ===========  ===========
+Setup at SS            +29.1 (flow) +37.9        n/r          +37.6
+Hold at FF             +4.4 (flow)  +13.3        +13.6 (flow) +13.6
+Standard-cell power    n/r          21.35 mW     n/r          21.03 mW
+Slew over the limit    n/r          2 pins       0 (flow)     0
+Hold buffers           n/r          8,826        8,826        6,244
+=====================  ===========  ===========  ===========  ===========
+
+n/r: not read. Figures marked flow are the final stage's own; the others
+are sign-off's.
 
 3. Speed grade
 ==============
