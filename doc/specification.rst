@@ -808,34 +808,35 @@ The targets of the grade are listed in the following table. Every other
 target of this specification applies at the grade's period.
 
 ================================  ===============================  =========================================
-Figure                            Target                           Measured in run P22
+Figure                            Target                           Measured in run P25
 ================================  ===============================  =========================================
-Setup at SS, ``clk`` 833 ps       no negative slack in any mode,   +15.1 ps (func), +667.2 ps (shift); worst
-                                  slack recorded                   path in the datapath of ``u_doppler``,
-                                                                   worst input path +33.5 ps
-Hold at FF                        at least +10 ps on every path,   +13.2 ps in both modes over every path;
-                                  port paths included              outputs +41.0 ps; +33.5 ps at SS
-Standard-cell workload power      at most 26.7 mW, hold buffers    24.93 mW (78.63 mW in all)
+Setup at SS, ``clk`` 833 ps       no negative slack in any mode,   +21.7 ps (func), +659.0 ps (shift)
+                                  slack recorded
+Hold at FF                        at least +10 ps on every path,   +13.3 ps in both modes over every path;
+                                  port paths included              +31.4 ps at SS
+Standard-cell workload power      at most 26.7 mW, hold buffers    24.76 mW (78.47 mW in all)
                                   included
-Standard-cell leakage at SS       recorded                         1.083 mW at SS, 100 C (release 1.1:
+Standard-cell leakage at SS       recorded                         1.062 mW at SS, 100 C (release 1.1:
                                                                    0.642 mW)
-Hold buffers                      fewer than 8,431, recorded by    6,102: 2,505 scan link, 389 port, 3,208
+Hold buffers                      fewer than 8,431, recorded by    5,859: 2,501 scan link, 428 port, 2,930
                                   class                            functional (release 1.1: 5,474, 386,
                                                                    2,571)
-SLVT share                        at most 28%, on the final DEF    15.06% (9,854 of 65,427 standard cells)
-Static IR drop                    within 2% per rail               1.87% VDD, 1.33% VSS
-Starting utilization              at most 54%, final recorded      52.85% at the floorplan, 54.8% after
-                                                                   placement, 56.56% final
+SLVT share                        at most 28%, on the final DEF    13.59% (8,992 of 66,182 standard cells)
+Static IR drop                    within 2% per rail               1.87% VDD, 1.46% VSS
+Starting utilization              at most 54%, final recorded      52.72% at the floorplan, 54.8% after
+                                                                   placement, 56.7% final
 Function                          every bench run of ECO 1 passes  11 of 12 runs pass on the RTL, the
                                   on the RTL, the synthesized and  synthesized and the final netlists;
                                   the final netlists; coverage     ``config`` fails; coverage and mutants
-                                  and mutants at their targets     not run (open)
+                                  and mutants at their targets     not run (open); the symbols run passes
+                                                                   on the RTL
 ================================  ===============================  =========================================
 
 Every figure of the table meets its target but the function's. The grade
 is not signed off: the testbench, which stays as released, sizes its
-configuration run for the 943 ps clock, and that run fails at 833 ps on the RTL, the synthesized and
-the final netlists, so the coverage and mutant analyses cannot start. These
+configuration run for the 943 ps clock, and that run fails at 833 ps on the
+RTL, the synthesized and the final netlists, so the coverage and mutant
+analyses cannot start. These
 items stand open in the list of open items of sign-off, and the grade is
 signed off without the release bars.
 

@@ -34,6 +34,8 @@ P20    63afc75     grade GDS     52,693          +15.1     0         +13.2    0 
 P21    711720e     CI            n/a             n/a       n/a       n/a      n/a       n/a    n/a             n/a     p21_ci_by_part.rst
 P22    3a19082     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p22_record_grade.rst
 P23    a23dad4     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p23_release_1_3.rst
+P24    fcecc83     ECO 1 GDS     55,335          +37.9     0         +13.3    0         0      n/r             n/r     p24_point_count.rst
+P25    16d1587     ECO 1 GDS     55,327          +37.6     0         +13.6    0         0      10,211          56.6%   p25_record_point_count.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -70,3 +72,10 @@ Run P23, the release run of release 1.3 from a clean clone of commit
 a23dad4, rebuilt all three layouts unchanged and compared every
 configuration's figures with signoff.csv; the base and ECO 1 passed with
 the release bars, and the grade, run without them, stays open.
+Run P24 laid out ECO 1's configuration anew with the point-count mend in
+three attempts and the grade once with it; its row gives ECO 1's second
+layout, whose setup and hold are sign-off's from partial runs. Run P25,
+``make signoff`` with both configurations recorded, from a clean clone of
+commit 1d50262, rebuilt all three layouts, wrote the figures of ECO 1's
+configuration and the grade into signoff.csv and compared the base's with
+those of run P13; its row gives ECO 1's configuration.

@@ -23,38 +23,38 @@ giewont_cet_1200,bench_lanes,2
 giewont_cet_1200,bench_stall_cycles,48292
 giewont_cet_1200,bench_symbol_cycles,4095
 giewont_cet_1200,bench_turnaround_cycles,12
-giewont_cet_1200,cell_area_um2,10190.2
+giewont_cet_1200,cell_area_um2,10281.2
 giewont_cet_1200,core_area_um2,58798.2
 giewont_cet_1200,die_area_um2,60970.1
 giewont_cet_1200,excepted_endpoints,296
 giewont_cet_1200,exceptions,10
-giewont_cet_1200,hold_slack_ns,0.013154
+giewont_cet_1200,hold_slack_ns,0.013292
 giewont_cet_1200,max_delays_ns,0.833
 giewont_cet_1200,period_ns,0.833
-giewont_cet_1200,power_mw,78.6273
-giewont_cet_1200,setup_slack_ns,0.0151
-giewont_cet_1200,standard_cell_power_mw,24.9301
+giewont_cet_1200,power_mw,78.4702
+giewont_cet_1200,setup_slack_ns,0.021686
+giewont_cet_1200,standard_cell_power_mw,24.7609
 giewont_cet_1200,symbol_cycles_at_four_lanes,2047.5
-giewont_cet_1200,synth_cells,52693
-giewont_cet_1200,timed_endpoints,51814
-giewont_cet_1200,wire_length_um,532369
+giewont_cet_1200,synth_cells,52145
+giewont_cet_1200,timed_endpoints,52000
+giewont_cet_1200,wire_length_um,535386
 giewont_cet_eco1,bench_cycles,45942
 giewont_cet_eco1,bench_lanes,2
 giewont_cet_eco1,bench_stall_cycles,48122
 giewont_cet_eco1,bench_symbol_cycles,4095
 giewont_cet_eco1,bench_turnaround_cycles,12
-giewont_cet_eco1,cell_area_um2,10200.1
+giewont_cet_eco1,cell_area_um2,10211.2
 giewont_cet_eco1,core_area_um2,58798.2
 giewont_cet_eco1,die_area_um2,60970.1
 giewont_cet_eco1,excepted_endpoints,296
 giewont_cet_eco1,exceptions,10
-giewont_cet_eco1,hold_slack_ns,0.010107
+giewont_cet_eco1,hold_slack_ns,0.013586
 giewont_cet_eco1,max_delays_ns,0.943
 giewont_cet_eco1,period_ns,0.943
-giewont_cet_eco1,power_mw,68.7161
-giewont_cet_eco1,setup_slack_ns,0.033328
-giewont_cet_eco1,standard_cell_power_mw,21.1944
+giewont_cet_eco1,power_mw,68.5599
+giewont_cet_eco1,setup_slack_ns,0.037636
+giewont_cet_eco1,standard_cell_power_mw,21.0344
 giewont_cet_eco1,symbol_cycles_at_four_lanes,2047.5
-giewont_cet_eco1,synth_cells,52659
-giewont_cet_eco1,timed_endpoints,51814
-giewont_cet_eco1,wire_length_um,537669
+giewont_cet_eco1,synth_cells,55327
+giewont_cet_eco1,timed_endpoints,52000
+giewont_cet_eco1,wire_length_um,532799

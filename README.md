@@ -12,42 +12,37 @@ same function out at 1.2 GHz (833 ps at SS) in the same outline and pins.
 
 ![Layout of giewont_cet: tone buffers on the west edge, channel banks along the north edge, grid memory on the east edge, logic in the southern half](doc/layout.png)
 
-The picture is made by `make picture PICTURE_DEF=build/eco1/6_final.def` from the final DEF of release 1.2 (rows, macros and the M8/M9 straps; signal wires hidden).
+The picture is made by `make picture PICTURE_DEF=build/eco1/6_final.def` from the final DEF of ECO 1's configuration in run P25 (rows, macros and the M8/M9 straps; signal wires hidden).
 
-**Status: release 1.3 (commit a23dad4) is made; its release run, run P23,
-ended with exit 0, SIGNOFF PASS for the base and ECO 1 with the release
-bars and SIGNOFF OPEN for the grade. It adds the speed grade giewont_cet_1200,
-which meets every timing, power, drop and layout target at 833 ps but is
-not signed off: the testbench, which stays as released, fails its
-configuration run at that clock, so sign-off ends OPEN for the grade. The
-base (release 1.1) and ECO 1 (release 1.2) stay signed off.** In run P22,
-`make signoff RECORD=giewont_cet_1200` on commit 3a19082, the base ended in
-SIGNOFF PASS (30 checks) and ECO 1 in SIGNOFF PASS (31 checks), each
-`record` check comparing its figures with runs P13 and P16 and passing, and
-the grade in SIGNOFF OPEN: 25 checks passed, and `bench`, `gatesim`,
-`coverage` and `mutants` stand open in signoff/pending on the one
-configuration run (run record "P22: Recording run of the speed grade").
-The grade's figures were written into runs/signoff.csv; the base's and
-ECO 1's rows did not change. The grade's own checks on its routed netlist
-passed after it, except the failing case of its SLVT share, which passed a
-broken DEF, so make ended with exit 2 on that one part; mended in commit
-7681a59, the case was run again on the same DEFs and failed as it must
-(Known weaknesses).
+**Status: the re-encoded point count is mended in ECO 1's configuration and
+the speed grade (specification, section 13), and both are laid out anew. In
+run P25, `make signoff RECORD="giewont_cet_eco1 giewont_cet_1200"` from a
+clean clone of commit 1d50262 with an empty HOME, ECO 1's configuration ended
+in SIGNOFF PASS (30 checks), the grade in SIGNOFF OPEN (25 passed; `bench`,
+`gatesim`, `coverage` and `mutants` open on the testbench's configuration run
+at 833 ps, as in release 1.3) and the base in SIGNOFF PASS (30 checks, its
+`record` check comparing with run P13), and every own check passed; ECO 1's
+chain ran in a second make in the same clone after commit 16d1587, which
+changed ECO 1's settings (run record "P25: Recording run of the point-count
+mend"). The base, release 1.1, is unchanged and keeps the three faults of
+section 13 (Known weaknesses).** Each table below names the run that its
+figures come from.
 
-Release 1.2 adds the pilot gain read-back registers GAIN0 and GAIN1
-(Interface Specification, section 4.2) as a functional ECO on the routed
-layout of release 1.1: 172 cells are added in free sites, no base cell
-moves, and the outline, pins, clock tree, scan chains and timing models of
-release 1.0 are kept. The ECO has a sign-off configuration of its own,
-signoff/giewont_cet_eco1.toml, with the block's limits, a frozen table and
-the job's goals, and the grade has signoff/giewont_cet_1200.toml; `make
-signoff` runs the three side by side, their sign-off runs one after the
-other. Timing, power and drop that touch the SRAMs rest on their
-typical-only views and the specification's power estimates, so they are
-estimates. signoff/pending holds the open items: one own check of ECO 1 and
-the grade's configuration run with what follows from it. The releases and
-their sign-off runs are named under "Release" below; what is known to be
-weak is listed at the end.
+ECO 1's configuration, signoff/giewont_cet_eco1.toml, carries the pilot
+gain read-back registers GAIN0 and GAIN1 (Interface Specification, section
+4.2) and the point-count mend, laid out anew at 943 ps in the outline and
+pins of release 1.1, which its frozen table holds to the base's final
+layout. Release 1.2 made the read-back as a netlist patch on the routed
+layout of release 1.1; those scripts stay in the tree outside the build
+and CI, and `make ECO=eco1` at commit 50f2740 runs them. The speed grade,
+signoff/giewont_cet_1200.toml, lays the same function out at 833 ps. `make
+signoff` runs the three configurations side by side, their sign-off runs
+one after the other. Timing, power and drop that touch the SRAMs rest on
+their typical-only views and the specification's power estimates, so they
+are estimates. signoff/pending holds the open items: one own check of ECO
+1 and the grade's configuration run with what follows from it. The
+releases and their sign-off runs are named under "Release" below; what is
+known to be weak is listed at the end.
 
 ## RTL freeze
 
@@ -58,8 +53,9 @@ table, and the two ECC register behaviours of the Interface Specification,
 section 4.2. The outline is set in the floorplan at the freeze figures and is
 a goal of the locked limits. Release 1.1 changed no RTL and no netlist of
 synthesis, only the layout after routing. Release 1.2 changes the RTL only
-through eco/rtl.patch, applied to a copy under build/eco1; rtl/ stays that of
-release 1.1. The size at the freeze, after that
+through eco/rtl.patch, and the point-count mend through
+eco/point_count_rtl.patch, applied in that order to a copy under build/eco1;
+rtl/ stays that of release 1.1. The size at the freeze, after that
 change and in release 1.1 is listed in the following table.
 
 | Figure | Freeze (run P7) | Release 1.0 (run P8) | Release 1.1 (run P13) |
@@ -152,25 +148,22 @@ ECO 1 adds GAIN0 (0x034) and GAIN1 (0x038) to the register map of release
 register, which now loads unity in the core reset and keeps its value
 through a flush solve (specification, section 11). The frozen design's RTL,
 testbench, model, constraints and stage scripts stay as they are, so `make`
-still rebuilds release 1.1, and the ECO is kept as follows.
+still rebuilds release 1.1, and ECO 1 is kept as follows.
 
 - eco/rtl.patch and eco/tb.patch change a copy of the RTL and testbench
   under build/eco1/src, which eco/design.json names. The locked model needs
   no change.
-- `make ECO=eco1` runs the ECO's stages on the base's routed database after
-  the threshold swap: the fill is removed (the frozen start), a patch that
-  scripts/eco1_patch.py writes from the start netlist adds 172 cells next to
-  the logic they serve, only the 345 nets that the patch touches are routed,
-  98 of them anew, and the fill returns.
-- The models of the patched placement are compared with the start's before
-  routing (`make ECO=eco1 eco1-check-preroute`), and the routed models with
-  release 1.0.
-- `make ECO=eco1 check-rtl-release-eco1` proves the patched RTL equal to
-  release 1.1 with words 13 and 14 sent to word 15, through one wrapper for
-  both designs; Yosys and ABC prove it, standing in for the equivalence
-  checker, which left it undecided.
+- `make ECO=eco1 check-rtl-release-eco1` proves the RTL with eco/rtl.patch
+  alone equal to release 1.1 with words 13 and 14 sent to word 15, through
+  one wrapper for both designs; Yosys and ABC prove it, standing in for the
+  equivalence checker, which left it undecided.
+- Release 1.2 added 172 cells to the routed database of release 1.1 by a
+  netlist patch (scripts/eco1_patch.py, flow/eco1_*.tcl,
+  tools/eco_stage.tcl), which `make ECO=eco1` at commit 50f2740 runs. ECO
+  1's configuration is now laid out anew with the point-count mend (below),
+  and those scripts stay in the tree outside the build and CI.
 
-The patch was made in nine tries (run P15, runs/p15_eco1_tries.rst), judged
+The patch of release 1.2 was made in nine tries (run P15, runs/p15_eco1_tries.rst), judged
 by the comparison of the timing models with release 1.0. The targets of the
 job are listed against run P13 in the following table.
 
@@ -194,14 +187,22 @@ and the SDC into `build/flow/handoff/`. The LEF abstract and the two timing
 models are also committed in views/, as generated files that `make
 views-commit` copies; sign-off's `rebuilt` check holds them equal to the
 views of its own build, and `make check-models` times each model in a top
-against the routed block. The chip is timed on the models of release 1.0,
-kept unchanged in views/release_1.0/. `make check-views-release` fails if a
-new model's ports or arcs differ from theirs, if a setup or hold time grows,
-a clock insertion moves, an SS output delay grows or an FF output delay
-shrinks by more than 5 ps, or if a clock's minimum period exceeds its
-period. doc/integration.rst describes the block for chip integration.
+against the routed block. A chip on the base is timed on the models of
+release 1.0, kept unchanged in views/release_1.0/. `make
+check-views-release` fails if a new model's ports or arcs differ from
+theirs, if a setup or hold time grows, a clock insertion moves, an SS
+output delay grows or an FF output delay shrinks by more than 5 ps, or if a
+clock's minimum period exceeds its period. ECO 1's configuration and the
+grade are laid out anew and timed on their own models, in views/eco1/ and
+views/giewont_cet_1200/, whose arcs `make ECO=eco1 views-report` and `make
+GRADE=1200 views-report` report against release 1.0 without judging them.
+doc/integration.rst describes the block for chip integration.
 
 ## Release 1.3: speed grade giewont_cet_1200
+
+This section gives the grade as release 1.3 made it, with the figures of
+run P22. The grade now carries the point-count mend and was laid out again
+in run P25 (next section).
 
 The speed grade lays out the function of release 1.2 anew at a core clock of
 1.2 GHz (833 ps at SS, 0.63 V, 100 C) in the released outline and pins
@@ -252,7 +253,72 @@ signed off without the release bars, which admit no open item (`make
 signoff RELEASE=1` names it in RELEASE_OPEN); the bars apply to the base
 and ECO 1.
 
+## Point-count mend in ECO 1's configuration and the grade
+
+The decoder's points were miscounted in three cases, all with legal input:
+the updates dropped ahead of a group shared one discard length and one
+first-point flag, so drops of two packets with different tone maps cut
+points into the wrong symbols and could stop the point stream; a preamble
+that restarted its data-bin count while an abandoned packet's count ran
+counted D one too many; and every data symbol whose number was a multiple
+of 256 was taken as a packet's first. The mend (specification, section 13)
+is eco/point_count_rtl.patch and its tests eco/point_count_tb.patch, which
+`make eco1-sources` applies after ECO 1's patches, so that ECO 1's
+configuration and the grade carry it. The decoder run holds the cases of
+the first two faults and of a full discard queue; the symbols run, two
+packets of 258 data symbols (2.1 million cycles), runs by `make ECO=eco1
+check-symbols` and `make GRADE=1200 check-symbols` and in CI, outside
+sign-off's twelve runs. Each case failed on the RTL without its part of the
+mend (run record "P24: Layouts and tests of the point-count mend").
+
+ECO 1's configuration is laid out anew by `make ECO=eco1` in build/eco1 with
+flow/settings_eco1.tcl: the base's settings, but the scan chains are
+stitched by clock-gate group and the SRAM clock buffers stand at their
+clock pins, as in the grade, the recovery round and the threshold swap
+repair hold to 12 ps with port paths included, and the swap keeps a swapped
+cell's output slew under 288 ps. Run P24 laid it out four times: with the
+base's settings it left +4.4 ps of hold on a tone input register; with port
+paths repaired sign-off found two RVT buffers of the SRAMs' write data over
+the slew limit; with the swap's slew limit it drew 21.35 mW in the standard
+cells, over the 21.3 mW target, with 8,826 hold buffers; stitched by
+clock-gate group it has 6,244 hold buffers and draws 21.03 mW. Its targets
+are listed in the following table.
+
+| Target | ECO 1 (release 1.2, run P17) | Required | ECO 1's configuration (run P25) | State |
+|---|---|---|---|---|
+| Function | GAIN0 and GAIN1, points counted as released | the three faults mended; every bench run of ECO 1 passes on the RTL, the synthesized and the final netlists; coverage and mutants at their targets | 12 of 12 runs pass on all three, the symbols run passes on the RTL; coverage 98.7% of lines, 98.0% of branches; mutants 30 of 30 and 18 of 20 in control logic (survivors 98 and 99, Known weaknesses) | met |
+| Footprint | release 1.1's | ports, pins, pin order and outline of the base's final layout | sign-off frozen: all four kept; abstract equal to release 1.1's | met |
+| Setup at SS / hold at FF | +33.3 / +10.1 ps | no thinner than +33.3 / +10.0 ps | +37.6 / +13.6 ps | met |
+| Standard-cell workload power | 21.19 mW | at most 21.3 mW | 21.03 mW (68.56 mW in all) | met |
+| Standard-cell leakage at SS, 100 C | 0.643 mW | at most 0.655 mW | 0.503 mW | met |
+| Hold buffers | 8,431 (release 1.1's) | recorded by class | 6,244 (2,361 scan link, 393 port, 3,490 functional) | recorded |
+| SLVT share | 4.9% final (release 1.1) | at most 28% | 1.37% final | met |
+| Static IR drop | 1.66% VDD | within 2% per rail | 1.66% VDD, 1.41% VSS | met |
+| Synthesis | 52,659 cells | recorded, under the locked ceiling | 55,327 cells, 11,470 registers (44 more than release 1.1) | recorded |
+| Timing models | release 1.0's, within 5 ps | built, committed, read back | new, in views/eco1/; `clk` minimum period 914.6 ps at SS; arcs against release 1.0 in Integration Notes, section 11 | met |
+| Every other sign-off target | met | met | met: SIGNOFF PASS, 30 checks | met |
+
+The grade, laid out again with the mend, is listed against run P22 in the
+following table.
+
+| Target | Grade (release 1.3, run P22) | Required | Grade (run P25) | State |
+|---|---|---|---|---|
+| Setup at SS, `clk` 833 ps | +15.1 ps | no negative slack in any mode | +21.7 ps (func), +659.0 ps (shift) | met |
+| Hold at FF | +13.2 ps | at least +10 ps on every path, port paths included | +13.3 ps (both modes; +31.4 ps at SS) | met |
+| Function | 11 of 12 runs pass; `config` fails at 833 ps | every bench run of ECO 1 on the RTL, synthesized and final netlists; coverage and mutants at their targets | 11 of 12 runs pass on all three, `config` fails at 833 ps as before; the symbols run passes on the RTL at 833 ps; coverage and mutants do not start | open |
+| Outline, pins, pin order, LEF footprint | release 1.0 | unchanged | LEF abstract equal to release 1.1's; floorplan check passes | met |
+| Standard-cell workload power | 24.93 mW | at most 26.7 mW | 24.76 mW (78.47 mW in all) | met |
+| Standard-cell leakage at SS, 100 C | 1.083 mW | recorded | 1.062 mW | recorded |
+| Hold buffers | 6,102 (2,505 scan link, 389 port, 3,208 functional) | fewer than 8,431, recorded by class | 5,859 (2,501 scan link, 428 port, 2,930 functional) | met |
+| SLVT share | 15.06% final | at most 28%, on the final DEF | 13.59% final | met |
+| Static IR drop | 1.87% VDD, 1.33% VSS | within 2% per rail | 1.87% VDD, 1.46% VSS | met |
+| Synthesis | 52,693 cells | recorded, under the locked ceiling | 52,145 cells, 11,470 registers | recorded |
+| Timing models | `clk` minimum period 821.7 ps at SS | built, committed, read back | new in views/giewont_cet_1200/; `clk` minimum period 823.0 ps at SS | met |
+
 ## Release
+
+The point-count mend is not a release: run P25 records ECO 1's
+configuration and the grade with it, and no commit declares a release.
 
 Release 1.3 is commit a23dad4, whose message declares it. It adds the
 speed grade giewont_cet_1200, its configuration, settings, views and
@@ -305,12 +371,30 @@ checks.
 
 ## Known weaknesses
 
-- Surviving mutants: the despread index hold (97) needs a hold during a
+- The base, release 1.1, keeps the three faults of the re-encoded point
+  count (specification, section 13): drops of two packets with different
+  tone maps cut points into the wrong symbols and can stop the point stream,
+  a preamble that restarts its data-bin count after a cut counts D one too
+  many, and data symbol 256 sets REENC_FRAME. ECO 1's configuration and the
+  grade are mended.
+- The symbols run (two packets of 258 data symbols) runs on the RTL only,
+  by `make check-symbols` and in CI; sign-off's bench allows twelve runs,
+  and its gate-level runs and mutants repeat each run many times. The
+  first-symbol flag is proved on the netlists by sign-off's equivalence
+  checks alone.
+- The new cases were run at two lanes; `make check-lanes4` runs the base's
+  testbench at four lanes, not ECO 1's.
+- A group waits while the discard queue holds four groups' owed points. One
+  case of the decoder run fills the queue; with a decoder that owes more,
+  the tone stream waits at the group until the oldest owed points arrive.
+- Surviving mutants: the despread index hold (97 in the base's draw, 98 in
+  ECO 1's configuration's) needs a hold during a
   despread, which the ordering rules exclude. The bench checks in every
   HE-LTF group that no update runs and no output is offered while it
   despreads, at two lanes in sign-off's runs and at four in `make
   check-lanes4`, which runs all ten on the RTL with that default. The
-  pilot queue's entry_valid stuck at 1 (98) changes no port: `make
+  pilot queue's entry_valid stuck at 1 (98 in the base's draw, 99 in ECO 1's
+  configuration's) changes no port: `make
   check-mutant-proof` proves the channel store with that mutant equal to
   the RTL at its ports from reset, with a register relation given as hints
   and unreset registers starting alike in both designs (tools/README.rst).
@@ -382,9 +466,9 @@ checks.
   tools, section 3). The register block of the wrapper also sends the
   aliases of words 13 and 14 to word 15, and the solver block takes the two
   holds as independent inputs.
-- ECO 1 leaves the released OR of the address decode in place without a
-  load, as the patch removes no cell, and the `pclk` insertion of the
-  models moved by 2.1 ps, within the 5 ps allowed.
+- Release 1.2's netlist patch left the released OR of the address decode
+  in place without a load, as it removed no cell. ECO 1's configuration,
+  laid out anew, has no such cell.
 - GAIN0 and GAIN1 take a data symbol's gain on the solver's rounding edge,
   one running edge before the pass sequencer stores it, and a symbol cut
   after its last pilot shows its gain although it is never output; a cut 1
@@ -401,18 +485,18 @@ checks.
   design applied every write of the sweep as the ordering rules require.
   Closing them needs a testbench sized for the period, which this release
   does not change.
-- No check reads the `clk` minimum period of the grade's SS model (821.7 ps
-  against 833 ps in run P22); it was read from the arc report of `make
-  GRADE=1200 grade-views-report`, which judges no change. The grade's port
-  arcs differ from release 1.0's by up to 121 ps at SS, so `make
-  check-views-release` is not run on the grade.
+- No check reads the `clk` minimum period of the SS models of the grade
+  (823.0 ps against 833 ps) and of ECO 1's configuration (914.6 ps against
+  943 ps); it was read from the arc reports of `make views-report`, which
+  judge no change. Their port arcs differ from release 1.0's by up to 133
+  and 134 ps at SS, so `make check-views-release` is not run on them.
 - The failing case of the SLVT share counted only LVT and SLVT cells, so on
   the grade's final DEF, where the threshold swap leaves RVT cells, it
   reached 18.5% and the check passed it in run P22. Mended in commit
   7681a59, it reaches 29% of all standard cells and the check fails on it,
   on the grade's final DEF and on the base's placed DEF.
-- The grade's standard-cell leakage at SS, 100 C, is 1.083 mW against 0.642
-  mW in release 1.1, with 15.1% of its cells in SLVT on its final DEF.
+- The grade's standard-cell leakage at SS, 100 C, is 1.062 mW against 0.642
+  mW in release 1.1, with 13.6% of its cells in SLVT on its final DEF.
 
 ## Layout of the repository
 
@@ -428,7 +512,7 @@ checks.
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface specification, design review, integration notes, power |
 | views/ | committed LEF abstract and SS and FF timing models (generated); eco1/ holds those of ECO 1, release_1.0/ the models of release 1.0 |
-| eco/ | ECO 1: patches of the RTL and testbench, the design file of the patched copy, the proof wrapper against release 1.1 |
+| eco/ | ECO 1 and the point-count mend: patches of the RTL and testbench, the design file of the patched copy, the proof wrapper against release 1.1 |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Use
@@ -436,26 +520,27 @@ checks.
 The project needs the `signoff` command (the sign-off checks), the tools that
 tools/README.rst lists, and Verilator. `make ci` is the test command. Its
 parts run side by side within 8 cores: the sign-off checks `lock`, `design`,
-`bench`, `coverage` and `mutants` of the base, the checks `lock`, `design`
-and `bench` of ECO 1 and of the 1.2 GHz grade, the flow through placement
-with equivalence, the early sign-off on the placed DEF and the floorplan
-check, then the design's own checks with their failing cases, among them the
-proof of the RTL against release 1.0, and the grade's synthesis with the
-early sign-off of its netlist and the failing case of a 943 ps crossing
-bound. It ends with each part's exit status and time and passes only when
-every part passes. The grade's `config` bench run is an open item of
-signoff/pending, which sign-off reports as OPEN without failing, and CI
-prints that line again at the end. `make signoff`
-builds the level from a clean checkout to GDS, the ECO, recovery and
+`bench`, `coverage` and `mutants` of the base, the checks `lock`, `design` and
+`bench` of ECO 1 and of the 1.2 GHz grade, the flow through placement with
+equivalence, the early sign-off on the placed DEF and the floorplan check,
+then the design's own checks with their failing cases, among them the proof of
+the RTL against release 1.0, and the grade's synthesis with the early sign-off
+of its netlist and the failing case of a 943 ps crossing bound, and the
+symbols run of ECO 1's RTL with its failing case. It ends with each part's
+exit status and time and passes only when every part passes. The grade's
+`config` bench run is an open item of signoff/pending, which sign-off reports
+as OPEN without failing, and CI prints that line again at the end. `make
+signoff` builds the level from a clean checkout to GDS, the ECO, recovery and
 threshold swap rounds included, and the hand-off views, runs the whole
 sign-off (`RECORD=NAME` records the figures of the configurations that it
-names in runs/signoff.csv, and the others compare theirs with it;
-`RELEASE=1` adds the release bars to every configuration but those of
-RELEASE_OPEN, the speed grade), then the own checks on the routed netlist,
-the read-back of the timing models, their comparison with those of release
-1.0 and the timing record. The same command builds ECO 1 from the base's
-routed database and the speed grade from its own synthesis, and signs each
-off under its own configuration beside the base, with its own checks and
-model read-back (`make ECO=eco1 TARGET` or `make GRADE=1200 TARGET` builds
-one target of either); it took 1 h 49 min in run P22. `make place` builds the
-placed design.
+names in runs/signoff.csv, and the others compare theirs with it; `RELEASE=1`
+adds the release bars to every configuration but those of RELEASE_OPEN, the
+speed grade), then the own checks on the routed netlist, the read-back of the
+timing models, their comparison with those of release 1.0 and the timing
+record. The same command lays out ECO 1's configuration and the speed grade
+from their own synthesis, and signs each off under its own configuration
+beside the base, with its own checks and model read-back (`make ECO=eco1
+TARGET` or `make GRADE=1200 TARGET` builds one target of either); in run P25
+it took 2 h 16 min for the base and the grade, and a second make for ECO 1's
+configuration 2 h 17 min, most of it waiting for the sign-off lock. `make
+place` builds the placed design.
