@@ -135,9 +135,10 @@ the VDD straps near the die centre removed, which must fail.
 6. Speed grade giewont_cet_1200
 ===============================
 
-The speed grade runs the function of release 1.2 at 1.2 GHz (Giewont-CET
-Channel Tracker specification, section 12). Its power was measured by the
-sign-off power check of its recording run, run P22 (commit 3a19082), on the
+The speed grade runs the function of ECO 1's configuration at 1.2 GHz
+(Giewont-CET Channel Tracker specification, section 12). Its power was
+measured by the sign-off power check of its recording run, run P25 (commit
+1d50262), on the
 routed layout at the typical corner, mode func, with the bench's workload
 run at an 833 ps clock. The drop analysis uses the specification's SRAM
 estimates scaled from 1.06 to 1.2 GHz (4.53, 2.27 and 1.70 mW). The split
@@ -147,31 +148,31 @@ combinational figures, which ``scripts/power_breakdown.py`` gives alike
 from the per-instance table.
 
 ==========================================  ==========  ==========  ====================================
-Part                                        P13 (mW)    P22 (mW)    Source
+Part                                        P13 (mW)    P25 (mW)    Source
 ==========================================  ==========  ==========  ====================================
-Clock tree (buffers, clock gates, wires)    7.50        8.91        sign-off power, per instance
-Registers                                   7.49        8.76        sign-off power, per instance
-Logic, hold buffers included                6.20        7.26        sign-off power, per instance
-SRAMs, Liberty views                        24.02       27.07       per-instance power
+Clock tree (buffers, clock gates, wires)    7.50        8.60        sign-off power, per instance
+Registers                                   7.49        8.84        sign-off power, per instance
+Logic, hold buffers included                6.20        7.33        sign-off power, per instance
+SRAMs, Liberty views                        24.02       27.08       per-instance power
 SRAMs, specification's estimates            23.50       26.63       4 x 4.53 + 3 x 2.27 + 1.70 mW
-Total at sign-off                           68.71       78.63       sign-off power
+Total at sign-off                           68.71       78.47       sign-off power
 ==========================================  ==========  ==========  ====================================
 
-The standard cells draw 24.93 mW, against the grade's bound of 26.7 mW
+The standard cells draw 24.76 mW, against the grade's bound of 26.7 mW
 (release 1.0's 22.3 pJ a cycle at 1.2 GHz) and 21.19 mW at 1.06 GHz in
-release 1.1, or 20.8 pJ a cycle against 20.0. The clock tree of the grade
-is new: 350 buffers from the ports, 1,371 clock gates and 1,613 buffers
-behind them, with 97.9% of the registers behind a gate. The standard cells'
-leakage at SS, 100 C, is 1.083 mW (``flow/final.tcl``, run P22), against
-0.642 mW in release 1.1; the grade keeps 15.1% of its cells in SLVT on its
-final DEF, against 4.9% in release 1.1.
+release 1.1, or 20.6 pJ a cycle against 20.0. The clock tree of the grade
+is new, with 97.9% of the registers behind a clock gate. The standard
+cells' leakage at SS, 100 C, is 1.062 mW (``flow/final.tcl``, run P25),
+against 0.642 mW in release 1.1; the grade keeps 13.6% of its cells in SLVT
+on its final DEF, against 4.9% in release 1.1.
 
 The grade keeps the released macro places, so its straps and feed points
 equal the base's: ``make GRADE=1200 power-sources`` writes
 ``signoff/power_sources_1200.toml`` from the grade's own placed DEF (39
-pads, 243 feed points on VDD and 324 on VSS), and in run P22 the file was
+pads, 243 feed points on VDD and 324 on VSS), and in run P25 the file was
 byte-equal to ``signoff/power_sources.toml``. The sign-off ir check
-of run P22 read a drop of 1.87% on VDD (13.1 mV, at the grid memory) and
-1.33% on VSS (9.3 mV, at a register of the tone store), both within the 2%
-limit. The base's and ECO 1's configurations include
-``signoff/power_sources.toml`` as committed.
+of run P25 read a drop of 1.87% on VDD (13.1 mV, at the grid memory) and
+1.46% on VSS (10.2 mV, at a hold buffer), both within
+the 2% limit. The base's and ECO 1's configurations include
+``signoff/power_sources.toml`` as committed, and ECO 1's chain holds the
+feed points written from its own placement equal to that file.
