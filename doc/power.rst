@@ -166,13 +166,13 @@ cells' leakage at SS, 100 C, is 1.062 mW (``flow/final.tcl``, run P25),
 against 0.642 mW in release 1.1; the grade keeps 13.6% of its cells in SLVT
 on its final DEF, against 4.9% in release 1.1.
 
-The grade keeps the released macro places, so its straps and feed points
-equal the base's: ``make GRADE=1200 power-sources`` writes
-``signoff/power_sources_1200.toml`` from the grade's own placed DEF (39
-pads, 243 feed points on VDD and 324 on VSS), and in run P25 the file was
-byte-equal to ``signoff/power_sources.toml``. The sign-off ir check
-of run P25 read a drop of 1.87% on VDD (13.1 mV, at the grid memory) and
-1.46% on VSS (10.2 mV, at a hold buffer), both within
-the 2% limit. The base's and ECO 1's configurations include
-``signoff/power_sources.toml`` as committed, and ECO 1's chain holds the
-feed points written from its own placement equal to that file.
+The grade keeps the released macro places, so its straps and feed points equal
+the base's: ``make GRADE=1200 power-sources`` writes
+``signoff/power_sources_1200.toml`` from the grade's own placed DEF (39 pads,
+243 feed points on VDD and 324 on VSS), and in run P25 the file was byte-equal
+to ``signoff/power_sources.toml``. The sign-off ir check of run P25 read a
+drop of 1.87% on VDD (13.1 mV, at the grid memory) and 1.46% on VSS (10.2 mV,
+at a hold buffer), both within the 2% limit. The base's and ECO 1's
+configurations include ``signoff/power_sources.toml`` as committed, and ECO
+1's chain holds the feed points written from its own placement equal to that
+file.
