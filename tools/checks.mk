@@ -536,3 +536,17 @@ stage-paths: $(FLOW_BUILD)/3_3_place.odb $(FLOW_BUILD)/5_1_global_route.odb
 	@mkdir -p $(CHECKS_BUILD)
 	@$(call STAGE_PATHS,3_3_place)
 	@$(call STAGE_PATHS,5_1_global_route)
+
+# ----------------------------------------------------------------------------
+# Turnaround sweep
+# ----------------------------------------------------------------------------
+
+# Turnaround and pilot-read drops over every pilot set in the last 16 bins
+# and over random maps and traffic, at two and four lanes. About 20 minutes
+# at 14 jobs; a measurement for the run records, not part of CI.
+SWEEP_JOBS ?= 14
+
+.PHONY: sweep-turnaround
+sweep-turnaround: $(RTL_FILES) $(CELL_MODELS)
+	THREADS=$(THREADS) tools/turnaround_sweep.sh $(DESIGN_FILE) $(CELL_MODELS) $(CHECKS_BUILD)/turnaround $(SWEEP_JOBS) 2 4 \
+	    > $(CHECKS_BUILD)/turnaround.txt 2>&1; status=$$?; cat $(CHECKS_BUILD)/turnaround.txt; exit $$status
