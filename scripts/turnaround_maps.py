@@ -198,6 +198,25 @@ def overlap_set(rng, count, end_masks):
     return lines
 
 
+# ----------------------------------------------------------------------------
+# Groups of adjacent pilots inside the symbol, update passes under the tones
+# ----------------------------------------------------------------------------
+
+def group_set(rng, count):
+    lines = []
+    for i in range(count):
+        bins = []
+        bin = rng.randrange(24, 900)
+        while len(bins) < 16:
+            size = rng.randint(2, 6)
+            bins += [bin + j for j in range(size)]
+            bin += size + rng.randint(1, 6)
+        decoder = rng.choice([1, 2, 3])
+        extra = (0, rng.choice([0, 1]), -1, 0, rng.choice([0, 200, 1000]))
+        lines.append(line(f"group_{i}", rng.choice([0, 1]), 4, decoder, rng.choice([0, 0, -1]), bins[:16], extra))
+    return lines
+
+
 # Runs of five or more adjacent pilots ending in the last bin, with an odd
 # number of pilots, gave the longest turnarounds of the full-rate set
 def dense_end_masks():
@@ -218,7 +237,8 @@ def main():
             "run": run_set(),
             "spread": spread_set(rng),
             "tail": tail_set(rng, 30000),
-            "overlap": overlap_set(rng, 20000, dense_end_masks())}
+            "overlap": overlap_set(rng, 20000, dense_end_masks()),
+            "group": group_set(rng, 8400)}
     lines = [text for name in sets for text in sets[name]]
     for shard in range(shards):
         with open(f"{out_dir}/maps_{shard}.txt", "w") as out:

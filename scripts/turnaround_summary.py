@@ -73,7 +73,7 @@ def main():
 
         print(f"Lanes {lane}")
         print(f"  {'set':8s} {'symbols':>8s} {'longest':>8s} {'solve':>6s}  turnaround count (longest five)   worst maps")
-        for name in ["end", "run", "spread", "tail", "overlap"]:
+        for name in ["end", "run", "spread", "tail", "overlap", "group"]:
             measured = turns.get(name, [])
             if not measured:
                 print(f"FAIL  set {name} has no turnaround measured at {lane} lanes")
