@@ -239,7 +239,7 @@ module turnaround_sweep_tb #(
       if (dut.u_chan_store.solve_start && solve_edge < 0) solve_edge = int'(cycle - edge_t);
       if (m_eq_tvalid) begin
         $display("TURN %s symbol=%0d edges=%0d pending=%0d stopped=%0d update=%0d output=%0d solve=%0d",
-                 map_name, timed_symbol, cycle - edge_t + 1, pending, stopped, update_accesses, output_reads, solve_edge);
+                 map_name, timed_symbol, cycle - edge_t, pending, stopped, update_accesses, output_reads, solve_edge);
         timing = 1'b0;
       end
     end
