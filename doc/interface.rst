@@ -86,14 +86,15 @@ A packet whose first beat cuts a waiting symbol after that symbol's first
 beat can wait at its own second beat.
 
 With programmed pilots in adjacent bins the block can also lower
-``s_tone_tready`` inside a symbol while its pilot channel reads queue, for up
-to 5 cycles at a time. Where the highest pilot lies in the last bins of a
-symbol and three pilots in the first bins, the next data symbol's first
-pilot reads wait for the solve, and the drop lasts up to 32 cycles. With
-either number of lanes, a symbol loses at most 55 cycles in this way. The
-standard pilot positions never lower it. With them, and apart from the wait
-at the third beat of a symbol, ``s_tone_tready`` is high after every edge
-that the global hold does not stop (section 7.1).
+``s_tone_tready`` inside a symbol, or after its last beat, while its pilot
+channel reads queue, for up to 5 cycles at a time at two lanes and 6 at four.
+Where the highest pilot lies in the last bins of a symbol and three pilots in
+the first bins, the next data symbol's first pilot reads wait for the solve,
+and the drop lasts up to 32 cycles. With either number of lanes, a symbol
+loses at most 55 cycles in this way. These are the largest figures of the
+turnaround sweep, run P26. The standard pilot positions never lower it. With
+them, and apart from the wait at the third beat of a symbol, ``s_tone_tready``
+is high after every edge that the global hold does not stop (section 7.1).
 
 Within a symbol, gaps in ``s_tone_tvalid`` are allowed anywhere.
 
@@ -415,8 +416,9 @@ odd                12
 =================  ===================
 
 With a pilot closer to the end of the symbol the pilot solve sets the
-turnaround, and it stays within the specification's 34 cycles (Channel
-Tracker specification, section 4.4).
+turnaround, and it stays within the specification's 34 cycles, or 37 with
+programmed pilots in adjacent bins at the end of the symbol (Channel Tracker
+specification, section 4.4).
 
 7.3 Update behind the output pass
 ---------------------------------

@@ -339,7 +339,9 @@ Specification, section 4.3).
 
 From a symbol's last tone in to its first output beat takes at most 34
 cycles, with the equalizer ready and no earlier output pending. The budget
-below assumes the worst programmed case, a pilot in the last bin.
+below assumes a pilot in the last bin. Programmed pilots in adjacent bins at
+the end of the symbol queue their channel reads and can lengthen the
+turnaround to 37 cycles (run P26); the standard pilot positions never do.
 
 ===========================================  ======
 Step                                         Cycles

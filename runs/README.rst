@@ -36,6 +36,7 @@ P22    3a19082     grade GDS     52,693          +15.1     0         +13.2    0 
 P23    a23dad4     grade GDS     52,693          +15.1     0         +13.2    0         0      10,190          56.6%   p23_release_1_3.rst
 P24    fcecc83     ECO 1 GDS     55,335          +37.9     0         +13.3    0         0      n/r             n/r     p24_point_count.rst
 P25    16d1587     ECO 1 GDS     55,327          +37.6     0         +13.6    0         0      10,211          56.6%   p25_record_point_count.rst
+P26    3f0d4bf     sweep         n/a             n/a       n/a       n/a      n/a       n/a    n/a             n/a     p26_turnaround_sweep.rst
 =====  ==========  ============  ==============  ========  ========  =======  ========  =====  ==============  ======  ========================
 
 From run P5 on, setup and hold are sign-off's figures on the routed layout.
@@ -78,4 +79,6 @@ layout, whose setup and hold are sign-off's from partial runs. Run P25,
 ``make signoff`` with both configurations recorded, from a clean clone of
 commit 1d50262, rebuilt all three layouts, wrote the figures of ECO 1's
 configuration and the grade into signoff.csv and compared the base's with
-those of run P13; its row gives ECO 1's configuration.
+those of run P13; its row gives ECO 1's configuration. Run P26 swept the
+turnaround and the pilot-read drops of the base and of ECO 1's
+configuration in simulation over generated pilot maps and built no layout.

@@ -25,7 +25,10 @@ at 833 ps, as in release 1.3) and the base in SIGNOFF PASS (30 checks, its
 chain ran in a second make in the same clone after commit 16d1587, which
 changed ECO 1's settings (run record "P25: Recording run of the point-count
 mend"). The base, release 1.1, is unchanged and keeps the three faults of
-section 13 (Known weaknesses).** Each table below names the run that its
+section 13 (Known weaknesses). Run P26, the turnaround sweep of commit
+3f0d4bf, found turnarounds of up to 37 cycles, over the requirements' 34,
+with programmed pilots in adjacent bins at the end of a symbol; the standard
+positions give 11 and 12.** Each table below names the run that its
 figures come from.
 
 ECO 1's configuration, signoff/giewont_cet_eco1.toml, carries the pilot
@@ -81,7 +84,7 @@ from run P13 (commit 7d60212), the sign-off of release 1.1.
 | Modes | func and scan shift at 200 MHz | both timed at SS, TT and FF; shift setup +782 ps | sign-off slack | met |
 | Clock skew and insertion | 40 ps; port registers within 5% of the period | skew 23.7 ps, port registers 6.3 ps from the mean, insertion 298 ps (SS) | sign-off clocks | met |
 | Throughput | output pass at most 2,068 cycles at four lanes | 4,095 cycles at two lanes (2,047.5 scaled to four lanes) | bench workload | met |
-| Turnaround | at most 34 cycles | 12 (standard pilots), 29 (pilot in bin 1023) | bench workload, errors | met |
+| Turnaround | at most 34 cycles | 12 (standard pilots), 29 (pilot in bin 1023); 37 with programmed pilots in adjacent bins at the end of a symbol (run P26) | bench workload, errors; turnaround sweep | met for the standard pilot positions |
 | Stall run | at most 50,000 cycles, bit-identical | 48,122 and 48,563 cycles, bit-identical | bench stalls | met |
 | Size | about 52,000 cells, `LANES` 2 to 4 | 53,227 cells at synthesis, `LANES` = 2 (68,622 at `LANES` = 4, run P12) | sign-off size | met |
 | Outline | 1.6:1, 53% starting utilization | die 311.04 x 196.02 um (60,970 um2), 52.9% at the floorplan, 56.5% final | sign-off goals, floorplan check | met |
@@ -271,18 +274,20 @@ check-symbols` and `make GRADE=1200 check-symbols` and in CI, outside
 sign-off's twelve runs. Each case failed on the RTL without its part of the
 mend (run record "P24: Layouts and tests of the point-count mend").
 
-ECO 1's configuration is laid out anew by `make ECO=eco1` in build/eco1 with
-flow/settings_eco1.tcl: the base's settings, but the scan chains are
-stitched by clock-gate group and the SRAM clock buffers stand at their
-clock pins, as in the grade, the recovery round and the threshold swap
-repair hold to 12 ps with port paths included, and the swap keeps a swapped
-cell's output slew under 288 ps. Run P24 laid it out four times: with the
-base's settings it left +4.4 ps of hold on a tone input register; with port
-paths repaired sign-off found two RVT buffers of the SRAMs' write data over
-the slew limit; with the swap's slew limit it drew 21.35 mW in the standard
-cells, over the 21.3 mW target, with 8,826 hold buffers; stitched by
-clock-gate group it has 6,244 hold buffers and draws 21.03 mW. Its targets
-are listed in the following table.
+ECO 1's configuration is laid out by `make ECO=eco1` in build/eco1 with
+flow/settings_eco1.tcl, which keeps the base's settings but for four. The
+scan chains are stitched by clock-gate group, so that most scan links join
+two registers on one gated clock and need no hold buffer; with the base's
+order its standard cells exceeded the 21.3 mW target (run P24). The SRAM clock buffers stand at their own clock
+pins, so that those of neighbouring SRAMs do not meet on one register. The
+recovery round and the threshold swap repair hold to 12 ps with the port
+paths included, because the layout is new and is timed on its own models,
+not on release 1.0's. The swap keeps a swapped cell's output slew under
+288 ps, 10% under the kit's 320 ps limit, because the buffers that drive the
+SRAMs' write data across the die would otherwise exceed it as RVT cells. The
+run record "P24: Layouts and tests of the point-count mend" gives the
+layouts that led to these settings. The configuration's targets are listed
+in the following table.
 
 | Target | ECO 1 (release 1.2, run P17) | Required | ECO 1's configuration (run P25) | State |
 |---|---|---|---|---|
@@ -384,6 +389,14 @@ checks.
   checks alone.
 - The new cases were run at two lanes; `make check-lanes4` runs the base's
   testbench at four lanes, not ECO 1's.
+- Programmed pilots in adjacent bins at the end of a symbol queue their
+  channel reads, and the turnaround then exceeds the requirements' 34
+  cycles. Run P26 found at most 36 cycles with the tone stream at full rate
+  and 37 where the update pass's bank accesses delay two of the last channel
+  reads. The standard HE80 positions never lie in adjacent bins. The figure
+  of 37 is the largest of the sweep and of the bound argued in its record;
+  it is not proved formally, nor are the sweep's figures for the pilot-read
+  drops of Interface Specification, section 2.2.
 - A group waits while the discard queue holds four groups' owed points. One
   case of the decoder run fills the queue; with a decoder that owes more,
   the tone stream waits at the group until the oldest owed points arrive.
