@@ -278,16 +278,16 @@ ECO 1's configuration is laid out by `make ECO=eco1` in build/eco1 with
 flow/settings_eco1.tcl, which keeps the base's settings but for four. The
 scan chains are stitched by clock-gate group, so that most scan links join
 two registers on one gated clock and need no hold buffer; with the base's
-order its standard cells exceeded the 21.3 mW target (run P24). The SRAM clock buffers stand at their own clock
-pins, so that those of neighbouring SRAMs do not meet on one register. The
-recovery round and the threshold swap repair hold to 12 ps with the port
-paths included, because the layout is new and is timed on its own models,
-not on release 1.0's. The swap keeps a swapped cell's output slew under
-288 ps, 10% under the kit's 320 ps limit, because the buffers that drive the
-SRAMs' write data across the die would otherwise exceed it as RVT cells. The
-run record "P24: Layouts and tests of the point-count mend" gives the
-layouts that led to these settings. The configuration's targets are listed
-in the following table.
+order its standard cells exceeded the 21.3 mW target (run P24). The SRAM
+clock buffers stand at their own clock pins, so that those of neighbouring
+SRAMs do not meet on one register. The recovery round and the threshold swap
+repair hold to 12 ps with the port paths included, because the layout is new
+and is timed on its own models, not on release 1.0's. The swap keeps a
+swapped cell's output slew under 288 ps, 10% under the kit's 320 ps limit,
+because the buffers that drive the SRAMs' write data across the die would
+otherwise exceed it as RVT cells. The run record "P24: Layouts and tests of
+the point-count mend" gives the layouts that led to these settings. The
+configuration's targets are listed in the following table.
 
 | Target | ECO 1 (release 1.2, run P17) | Required | ECO 1's configuration (run P25) | State |
 |---|---|---|---|---|
